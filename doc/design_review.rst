@@ -1,0 +1,99 @@
+==========================
+Shaoxing-FLM design review
+==========================
+
+The architecture was reviewed before design work against the requirements
+alone. Each finding was shown by a failing case worked through by hand or by a
+small cycle count, and the architecture was changed for each. Findings R1 to
+R11 come from the first review and S1 to S5 from the second review of the
+revised architecture. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``phyK_ready``, arriving 500 ps into the cycle, had to decide the four-lane accept, the window shift and the hold of the read pipeline across 150 um, about 470 to 500 ps against 470 ps on thousands of endpoints.
+     - high
+     - ``phyK_ready`` loads only its lane's output register. Each lane has a skid buffer, and the distributor accepts on a registered free-entry flag.
+     - Port-path timing of ``phy*_ready`` at placement and sign-off, ``+test=lanes``, the lane and distributor cycle count at depths 1 to 3
+   * - R2
+     - A separate 20-bit pad write made six window writes a flit, 6.19 cycles a flit at x4, and a rotation of 1,088 bits that overran the window by 64.
+     - medium
+     - Beat 4 and its pad are written as one 1,044-bit write, with a shift of 0 to 1,024 bits.
+     - ``+test=workload`` (``x4_cycles_per_flit`` near 5.35)
+   * - R3
+     - At x1 about 2,850 bits stood ahead of a replayed beat, so a NAK at the best phase reached the lanes after 17 cycles (10 at x2).
+     - high
+     - Read-ahead is capped by width and the rewind is taken at the next flit boundary. The channel read register is counted, giving 9 cycles planned. The wait for a flit in progress is taken as the contention that the target excludes. The review questioned that reading as a relaxation, so both figures are reported.
+     - ``+test=nak`` (``nak_replay_cycles``, ``nak_replay_worst_cycles``)
+   * - R4
+     - Lane 2 held word A with ready low in cycle *n* − 1 and high in *n*. The enable registered at edge *n* blocked edge *n* + 1, so the PHY took A at *n* + 1 and again at *n* + 2.
+     - high
+     - A lane's gate is off only when the lane is unused, or empty with no push pending, decided from registered state.
+     - ``+test=lanes`` (a stall released in every cycle at each width) on RTL and netlists
+   * - R5
+     - At x4, three flits then a disable left 90 zero symbols in the last group, and after re-enable every flit failed CRC at the far end.
+     - high
+     - After a disable, empty flits are sent until the count since the enable is a multiple of 12\ *W*, and the lanes stop with no fill. Width changes and core resets alone need a PHY restart, stated in the integration notes.
+     - ``+test=drain`` (every residue at x1, several at x2 and x4)
+   * - R6
+     - At x4 with lane 3 stalled, a write of enable 0 and width x1 was captured while the last flit was in the shifter, so lanes 1 to 3 were gated with words inside.
+     - high
+     - The width is captured only at the enable rise, which waits for ``link_idle``.
+     - ``+test=drain`` (width writes in each cycle of the drain, one lane stalled)
+   * - R7
+     - With the width reset below x4, the unused lanes' gates never opened during reset and ``phyK_valid`` stayed unknown. A reset with ``phy2_ready`` low let lane 2's words out after release.
+     - high
+     - Every regional and local enable is forced on during reset, and the minimum reset length covers the enable flops and ICG latches.
+     - Four-state Icarus run, ``+test=reset_core`` (one lane stalled across the reset)
+   * - R8
+     - ``rst_core_n`` fell with ``tl0_valid`` and ``tl0_ready`` high, the registered reset cleared ready only at the second edge, and two flits were taken after the logic was cleared. ``cfg_ack`` could complete a write 10 ns into ``rst_cfg_n``.
+     - medium
+     - The readies and ``cfg_ack`` are cleared from the reset synchroniser one edge ahead of the internal reset, in the form revised by S4.
+     - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_both`` (a reset in every cycle of a transfer)
+   * - R9
+     - A linear window layout needs about 2,000 horizontal tracks at its midpoint against about 1,390 over the die height after straps, and the lanes filled the south-band center.
+     - high
+     - The window is folded with the long shifts on M5 and M7, and the lanes moved under the innermost pairs.
+     - Track derivation in the specification, section Floorplan, and the congestion map of the first global route
+   * - R10
+     - The column CRC trees, about 16,000 XOR2, brought the north band to 57 to 72% against the 52% used to size the die.
+     - medium
+     - Partials are computed from the channel write data registers below the pairs and combined a cycle later. SRAM 15 writes late.
+     - Density map at the first placement, cell count by unit at the first synthesis
+   * - R11
+     - Far-bank clock pins came to 290 to 360 ps of insertion. The write-side SRAM inputs missed hold at FF by about 10 ps (estimate). The ack round trip had no stated limit.
+     - low
+     - The bank trunk runs on M6 and M7, the channels leave room for hold buffers, and the round-trip limit is stated in the integration notes.
+     - Insertion delay script, hold report at FF in sign-off, integration notes
+   * - S1
+     - With acks withheld, 25 flits were stored and sent and none could be built, so the last flit's final partial lane word stayed in the window. The far end never received that flit whole, and with REPLAY_TIMEOUT at 0 the link hung.
+     - high
+     - A full window with every flit sent and no rewind pending makes a rewind to the oldest flit at once (replay rule 11).
+     - ``+test=replay`` (acks withheld), the replay message model run by ``make model``
+   * - S2
+     - A transaction flit of all-zero data could not be told from an empty slot, so the far end dropped it.
+     - high
+     - A slot-valid mask is carried in flit bits 4,672 to 4,680.
+     - ``+test=ingress`` (all-zero transaction flits)
+   * - S3
+     - The link stopped at the first multiple of 12\ *W* flits after a disable. A transaction flit lost after that could not be replayed, since acks and NAKs are ignored once stopped and the next start reuses sequence 0.
+     - high
+     - The link stops only when no stored flit carries a transaction flit (replay rule 15).
+     - ``+test=drain`` (a late NAK after the disable), the replay message model
+   * - S4
+     - ``tl0_ready`` was ANDed with a synchroniser output that fell with the pin, so it could fall just before an edge inside the transaction layer's setup window, and one side could count the transfer while the other did not. ``cfg_ack`` had the same fault.
+     - medium
+     - Both reset edges are synchronised. The readies and ``cfg_ack`` are flops that clear at the first edge after the synchroniser output falls, and the internal reset follows an edge later.
+     - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_both`` (at the minimum length, in every cycle of a transfer)
+   * - S5
+     - A width or timeout write while the link ran changed a field that the core captures across domains at the next enable rise, and a write during that capture could give a mix of old and new bits.
+     - medium
+     - The fields load only while the stored enable bit is 0, so they are stable from before each enable rise until the next disable.
+     - ``+test=regs`` (load rules), ``+test=drain`` (width writes during the drain)

@@ -1,0 +1,631 @@
+==========================
+Shaoxing-FLM specification
+==========================
+
+Shaoxing-FLM is the transmit data link layer of one UALink port. It accepts
+64-byte transaction flits from the transaction layer on two 512-bit ports,
+packs nine of them with a header, a control field and a CRC-32 into 640-byte
+link flits, and keeps every link flit in a replay buffer until the far end
+acknowledges it. Each flit is sent from that buffer as the 514-symbol message
+of an RS(544,514) codeword, dealt over one, two or four 240-bit PHY lanes. The
+PHY gearbox adds the parity. The block is implemented flat as module ``flm`` on
+ASAP7 at 1.0 GHz with sixteen ``fakeregfile_128x64`` SRAM macros. The port and
+register behaviour is specified in the Shaoxing-FLM interface specification.
+
+While the link is enabled the lanes carry an unbroken stream of codewords.
+A slot with no transaction flit waiting is sent as 512 zero bits, so idle time
+is filled with flits whose slots are empty, and every flit is sequenced, stored
+and replayable alike.
+
+
+Link flit
+=========
+
+A link flit is 5,120 bits, sent as five 1,024-bit beats. Flit bit *j* is bit
+*j* mod 1,024 of beat *j* / 1,024. The layout is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Flit bits
+     - Content
+   * - 0 to 9
+     - Sequence number of this flit
+   * - 10 to 19
+     - Piggybacked ack, the latest ``rl_rx_seq`` seen
+   * - 20
+     - Piggybacked ack valid
+   * - 21
+     - Control present, set when the control field carries a NAK message
+   * - 22 to 23
+     - Flit type, always 0
+   * - 24 to 63
+     - Zero
+   * - 64 + 512\ *k* to 575 + 512\ *k*
+     - Transaction slot *k* (*k* = 0 to 8). Slot bit *i* is ``tlN_data[i]``. An empty slot is zero.
+   * - 4,672 to 4,680
+     - Slot-valid mask, bit 4,672 + *k* set when slot *k* carries a transaction flit
+   * - 4,681
+     - NAK message valid, equal to bit 21
+   * - 4,682 to 4,691
+     - NAK message sequence (``rl_rx_nak_seq``), zero when bit 4,681 is clear
+   * - 4,692 to 5,087
+     - Zero
+   * - 5,088 to 5,119
+     - CRC-32 over bits 0 to 5,087
+
+An even slot starts at beat bit 64 and an odd slot at beat bit 576, running 64
+bits into the next beat. Beats 0 to 3 each hold two slot starts, and beat 4
+holds the end of slot 7, slot 8 (beat bits 64 to 575), the control field (576 to
+991) and the CRC (992 to 1,023). The packer therefore chooses the source of each
+bit from a fixed pair.
+
+The slot-valid mask is needed because a transaction flit may be all zero and
+must still be delivered. The CRC is defined bit-serially in the interface
+specification, section Link flit contents.
+
+
+Units and pipeline
+==================
+
+Every unit is one module in one file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Unit
+     - Function
+     - Clock region
+   * - ``flm_ingress`` (two)
+     - Two-entry buffer per port, so that ``tlN_ready`` comes from a flop
+     - ingress and CRC
+   * - ``flm_packer``
+     - Slot filling from both ports, header and control field, one beat a cycle
+     - ingress and CRC
+   * - ``flm_crc``
+     - CRC-32 over 1,024-bit beats, partial per column, combined at the center
+     - ingress and CRC
+   * - ``flm_replay_bank``
+     - Sixteen ``flm_sram_128x64`` wrappers, write data registers, pointer copies, channel read registers
+     - replay bank
+   * - ``flm_replay_ctrl``
+     - Sequence numbers, slot pointers, ack and NAK handling, replay timer, link state
+     - ungated
+   * - ``flm_mapper``
+     - Starts flits in order or from a rewind, issues the beat reads, caps read-ahead
+     - mapper and shifter
+   * - ``flm_shifter``
+     - 2,048-bit window that turns beats into 24, 48 or 96 symbols a cycle
+     - mapper and shifter
+   * - ``flm_distributor``
+     - Deals symbol *m* to lane *m* mod *W*, one 240-bit word per active lane
+     - mapper and shifter
+   * - ``flm_lane`` (four)
+     - Skid buffer of ``LANE_BUFFER_DEPTH`` entries (1 to 3, default 2) and the output register
+     - lane 0 to 3
+   * - ``flm_counters``
+     - Eight 32-bit event counters and the snapshot read across to clk_cfg
+     - ungated
+   * - ``flm_regs``
+     - Register port, CTRL, STATUS and REPLAY_TIMEOUT, counter read handshake
+     - clk_cfg
+   * - ``flm_clock_gate``, ``flm_clock_mux``, ``flm_sync``, ``flm_reset_sync``
+     - Wrappers for the ICG cell, the scan clock mux, synchronisers and reset synchronisers
+     -
+
+The write side runs one beat a cycle. The packer builds a flit as five
+consecutive beats whenever the replay controller allows it, which is while fewer
+than 25 flits are stored and fewer than two built flits are unsent. Each beat
+is registered in the bank's write data registers and written to the SRAMs in
+the next cycle. Replay slot *s* occupies beat addresses 5\ *s* to 5\ *s* + 4,
+and SRAM *k* holds beat bits 64\ *k* to 64\ *k* + 63 of every beat, so the 128
+addresses hold 25 flits with three left unused. The CRC is reduced to 32 bits
+per column from the write data registers, registered, and combined with the
+running value at the center a cycle later. SRAM 15 holds the CRC field, so its
+writes are delayed by the CRC latency and the other fifteen are not.
+
+The read side starts a flit when the controller offers one. The mapper issues
+five beat reads, which pass through eight registered pointer copies (one per
+SRAM pair), the SRAM read and the channel read registers into a gather register
+and then the window. Beat 4 and its 20 zero pad bits are written into the
+window as one 1,044-bit write, so a flit takes five writes. Window offsets move
+in steps of 4 bits, so the write is a shift of 0 to 1,024 bits in steps of 4.
+Each cycle in which the distributor pushes, 240\ *W* bits leave the bottom of
+the window as one word for each of the *W* active lanes.
+
+A lane's ready never leaves its lane. ``phyK_ready`` loads only that lane's
+output register, which refills from the lane's skid buffer. The distributor
+pushes into every active lane together, and only when every active buffer shows
+a free entry, which is a flag computed from registers. A stall therefore
+reaches the window and the read pipeline one cycle later through registered
+state. The mapper limits how far reads run ahead of the window (window fill plus
+beats in flight at most about 1,200 bits at x1 and 2,400 bits at x2, and the
+window itself at x4), so that a replayed flit never waits behind more than the
+flit already on the lanes.
+
+
+Rates and latency
+=================
+
+The message of a flit is its 5,120 bits followed by 20 zero pad bits, which is
+514 ten-bit symbols. Each lane carries 24 symbols a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Figure
+     - x4
+     - x2
+     - x1
+     - Derivation
+   * - Lane capacity (symbols a cycle)
+     - 96
+     - 48
+     - 24
+     - 24 a lane
+   * - Cycles a flit, every ready high
+     - 5.35
+     - 10.71
+     - 21.42
+     - 514 / capacity
+   * - Required cycles a flit
+     - 6.4
+     - 12.8
+     - 25.6
+     - 5,120 bits at 800, 400, 200 Gb/s
+   * - Margin on the required rate
+     - 16%
+     - 16%
+     - 16%
+     - 1 − 5.35 / 6.4
+   * - Transaction flits needed a cycle
+     - 1.68
+     - 0.84
+     - 0.42
+     - 9 / cycles a flit, two ports give up to 2
+   * - Packer cycles a flit
+     - 5
+     - 5
+     - 5
+     - one beat a cycle
+   * - Flits between possible stops
+     - 48
+     - 24
+     - 12
+     - 12\ *W*, below
+   * - Lane words between possible stops
+     - 257
+     - 257
+     - 257
+     - 514 × 12\ *W* / (24\ *W*)
+
+The stream may stop only where a message ends on a lane word boundary of every
+active lane, because lane words are never partial and the PHY counts 514
+symbols a codeword from the first symbol after the link starts. After *n* flits
+the stream holds 514\ *n* symbols, which is a whole number of 24\ *W*-symbol
+groups only when 257\ *n* is a multiple of 12\ *W*. Since 257 is prime, *n* must
+be a multiple of 12\ *W*.
+
+The replay window holds 25 flits, which is 160 cycles at the required x4 rate
+of 6.4 cycles a flit and 134 cycles at the full rate of 5.35. The ack round
+trip that this allows is derived in the Shaoxing-FLM integration notes.
+
+NAK latency is counted from the clk_core edge that samples ``rl_nak_valid`` = 1
+to the edge at which the first symbol of the replayed flit is loaded into a lane
+output register (``phyK_valid`` = 1 with that symbol in ``phyK_data``), with
+every ready high. The planned stages are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - *t*
+     - Input register samples the NAK
+   * - *t* + 1
+     - Sequence compare against the 25 slots, rewind pending, next slot updated
+   * - *t* + 2
+     - Mapper starts the flit, read address into the eight pointer copies
+   * - *t* + 3
+     - SRAM read (data 218 ps after the edge, typical-only view)
+   * - *t* + 4
+     - Channel read registers
+   * - *t* + 5
+     - Gather register
+   * - *t* + 6
+     - Window
+   * - *t* + 7
+     - Distributor word register
+   * - *t* + 8
+     - Lane buffer
+   * - *t* + 9
+     - Lane output register
+
+The rewind takes effect at the mapper's next flit start, so a NAK that arrives
+while the mapper is inside a flit waits for that flit to finish. The requirement
+of at most 12 cycles without contention is judged on a NAK that finds the read
+side at a flit boundary, and the wait for a flit in progress is the contention
+that it excludes. The testbench issues the NAK at every cycle of a flit period
+at each width. The least latency over the phases is the NAK that finds the
+lanes at a flit boundary, and ``nak_replay_cycles`` is that least latency, the
+largest over x1, x2 and x4 (goal at most 12, planned 9).
+``nak_replay_worst_cycles`` is the largest over every phase and width (planned
+about 15, 20 and 31 cycles at x4, x2 and x1, which is 9 plus one flit time). The
+rates above are measured as ``x4_cycles_per_flit``, ``x2_cycles_per_flit`` and
+``x1_cycles_per_flit`` over at least 100 flits in steady state with every ready
+high. None of these figures moves with ``LANE_BUFFER_DEPTH`` between 1 and 3.
+
+
+Replay controller
+=================
+
+The replay controller (``flm_replay_ctrl``) runs on the ungated clk_core. It
+registers the ``rl_*`` inputs first and then decides acks and NAKs in a one-cycle
+loop. That loop compares the registered sequence number with the sequence
+numbers of all 25 slots in parallel and selects the start address of the
+matching slot from constants. The terms below are used in the rules.
+
+* A flit is stored from the start of its build until it is retired.
+* A flit is started when the mapper takes it (``send_take``). Replays count.
+* The window is the stored flits that have been started at least once, oldest first.
+* A flit boundary of the read side is a cycle in which the mapper may start a flit.
+
+.. rubric:: Storage and sequence
+
+1. Replay slots 0 to 24 are used in order and wrap. The packer may start a new
+   flit while fewer than 25 flits are stored and fewer than two built flits are
+   unsent.
+2. The first flit built after the link starts has sequence number 0, and each
+   new flit takes the next number modulo 1,024. A replayed flit is sent
+   bit-identical to its first transmission, with the same header.
+
+.. rubric:: Acks and NAKs
+
+3. An ack with sequence *a* retires the window flit with sequence *a* and every
+   older flit (ACKS + 1). An ack that matches no window flit is ignored
+   (IGNORED + 1).
+4. A NAK with sequence *n* that matches a window flit retires every older flit
+   and makes a rewind to *n* pending (NAKS + 1). A NAK for the oldest flit
+   retires nothing and still rewinds. A NAK that matches no window flit is
+   ignored (IGNORED + 1).
+5. An ack and a NAK in one cycle are applied in that order, so the NAK is judged
+   against the window that the ack leaves.
+6. Acks and NAKs for flits that are built but not started, stale, duplicate or
+   outside the window all match no window flit.
+
+.. rubric:: Rewinds
+
+7. A pending rewind is taken at the next flit boundary of the read side. The
+   read side then starts the target and the flits after it in sequence order,
+   and new flits follow the newest stored one.
+8. A later rewind, from a NAK, the timer or a full window, replaces a pending
+   one. A NAK during a replay is a new rewind taken at the next flit boundary.
+9. A flit retired before the read side reaches it is skipped, and the read side
+   goes on from the oldest flit still stored. If an ack retires the target of a
+   pending rewind, the rewind moves to the oldest flit left in the window, or is
+   dropped if the window is empty.
+10. The replay timer counts clk_core cycles while the window is not empty, and
+    keeps counting during a replay. It clears when an ack or NAK retires a flit
+    and when any rewind is taken. When it reaches REPLAY_TIMEOUT (not 0) a
+    rewind to the oldest window flit is made pending (TIMEOUTS + 1) and the
+    timer clears. An ack or NAK of the same cycle is applied first, so a cycle
+    in which a flit retires never expires the timer.
+11. When 25 flits are stored, the read side has started all of them since the
+    last rewind taken, and no rewind is pending, a rewind to the oldest window
+    flit is made pending at once. With acks withheld the window is therefore
+    sent again and again in order, and the lanes never stop inside a codeword.
+    These replays count in REPLAYED_FLITS and not in TIMEOUTS.
+
+.. rubric:: Link state
+
+12. The link states are STOPPED, RUNNING and DRAINING. The CTRL enable reaches
+    clk_core through a two-flop synchroniser (``enable_sync``).
+13. STOPPED changes to RUNNING in the cycle in which ``enable_sync`` = 1 and
+    ``link_idle`` = 1. This is the enable rise. In that cycle the controller
+    captures the lane width and the replay timeout, and resets the sequence
+    number, the slot pointers, the window, the timer, the count of flits started
+    since the enable, the piggybacked ack valid bit and any pending NAK request.
+    Built flits that were never started are discarded.
+14. RUNNING changes to DRAINING when ``enable_sync`` = 0. While draining, the
+    packer takes no transaction flit and builds only empty flits. The ingress
+    buffers keep the flits they hold until the next enable. Whether a flit that
+    is being built when the drain begins takes further transaction flits is
+    free, and its slot-valid mask always tells.
+15. DRAINING changes to STOPPED at a flit boundary of the read side when the
+    count of flits started since the enable, replays included, is a multiple of
+    12\ *W* and no stored flit carries a transaction flit. Acks, NAKs and the
+    timer keep working while draining. A link that never gets its transaction
+    flits acknowledged never stops.
+16. Once STOPPED, no flit starts, acks and NAKs are ignored (IGNORED + 1 each)
+    and the timer is off. If ``enable_sync`` returns to 1 while draining, the
+    link still drains to STOPPED and restarts by rule 13.
+17. ``link_idle`` is set when the window, the read pipeline, the distributor,
+    every lane buffer and every lane output register are empty. Every stop
+    therefore leaves the lanes on a codeword boundary that is also a lane word
+    boundary.
+
+The reference model (``model/flm_model.py``) applies these rules at flit
+granularity, and its replay cases in ``tests/cases`` follow from it.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 45 28
+
+   * - Clock
+     - Period
+     - Source and entry
+     - Domain
+   * - ``clk_core``
+     - 1.0 ns
+     - Fabric PLL, center of the north edge
+     - Everything but the register port
+   * - ``clk_cfg``
+     - 5.0 ns
+     - Management PLL, asynchronous to clk_core, east edge
+     - ``flm_regs``
+   * - ``scan_clk``
+     - 10.0 ns
+     - Tester, north edge beside clk_core, scan shift only
+     - Every scan flop in mode ``shift``
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are 0 and the lane width is
+static configuration held in a clk_core register. In mode ``shift`` both are 1,
+the ``flm_clock_mux`` at the root of each domain selects scan_clk, and every ICG
+passes the clock through its test enable. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps, with 5% OCV on cells and nets and 10% on the SRAMs, whose
+Liberty view is typical only. Timing figures that rest on that view are
+estimates.
+
+The clk_cfg to clk_core crossings are the CTRL enable (two-flop synchroniser),
+the width and timeout fields (captured at the enable rise while they are held
+stable by the register load rule), and the counter snapshot handshake. The
+crossings back are the running and idle status bits and the snapshot
+acknowledge, each through two flops, and the snapshot data, which is held while
+the acknowledge is high.
+
+
+Resets
+======
+
+``rst_core_n`` and ``rst_cfg_n`` are active low. Each is synchronised on both
+edges by ``flm_reset_sync``, two flops without asynchronous clear, which gives
+``reset_sync_n`` in its own domain. The port handshakes drop first and the
+internal reset follows.
+
+* ``tl0_ready`` and ``tl1_ready`` are flops that load 0 at every edge at which
+  the core ``reset_sync_n`` is 0, and ``cfg_ack`` likewise in clk_cfg.
+* The internal reset is ``reset_sync_n`` inverted and registered once more. It
+  is active high and synchronous and clears every control flop. Datapath
+  registers carry no reset, and every valid bit that qualifies them is a
+  control flop.
+* While the core ``reset_sync_n`` is 0 or the core reset is 1, every regional
+  gate enable and every hand-written local enable is forced on, so that the
+  synchronous reset reaches every flop behind a gate.
+
+A core reset alone stops the link, clears all replay state and every counter,
+and empties the lanes. The register values are kept, so if CTRL enable is 1 the
+link restarts with sequence 0 once the reset ends. A counter read in flight
+completes after the core leaves reset.
+
+A cfg reset alone clears CTRL enable, so the core drains and stops as for a
+disable. The width and timeout fields keep their values, and a counter read in
+flight is dropped without an acknowledge. Both resets may be asserted and
+released in any order, and the outcomes at the ports are given in the interface
+specification, section Requests that meet.
+
+The minimum length of each reset is the longest chain of clock edges that it
+must cover, counted from the fall of the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - clk_core cycles
+     - clk_cfg cycles
+   * - Pin sampled, one cycle of phase and two synchroniser flops
+     - 3
+     - 3
+   * - Registered reset and forced enable flops
+     - 1
+     - 1
+   * - ICG latch opens and the first gated edge clears the units
+     - 1
+     -
+   * - Snapshot request flop cleared
+     -
+     - 1
+   * - Core sees the request fall and lowers its acknowledge
+     -
+     - 1
+   * - Acknowledge back through the clk_cfg synchroniser
+     -
+     - 2
+   * - Total to clear the domain and its handshake
+     - 5
+     - 8
+
+The core has a further condition. A snapshot acknowledge raised just before a
+core reset can still be on its way to clk_cfg, which takes it up to three
+clk_cfg cycles (15 clk_core cycles) later. After the reset the core answers the
+still-raised request again and reloads the snapshot, so the reset must outlast
+that path to avoid changing the snapshot while clk_cfg takes it. One more cycle
+covers the phase of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reset
+     - Minimum length
+   * - ``rst_core_n``
+     - 16 clk_core cycles
+   * - ``rst_cfg_n``
+     - 8 clk_cfg cycles
+
+The release passes through the same synchroniser, so the internal reset lasts
+about as long as the pin is low and each minimum also covers the chain in the
+table.
+
+
+Floorplan
+=========
+
+The outline is about 5:1, pressed between the transaction layer along the north
+edge and the PHY along the south edge. The sizes below are estimates from the
+planned cell count and are replaced by the figures of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard cells (estimate)
+     - about 8,000 um²
+     - about 50,000 cells
+   * - SRAMs
+     - 4,494 um²
+     - 16 × 8.36 × 33.6 um
+   * - Core area at 52% utilization (estimate)
+     - about 24,000 um²
+     - 12,494 / 0.52
+   * - Core outline at 5:1 (estimate)
+     - about 346 × 69 um
+     - √(24,000 × 5) wide
+   * - Ports
+     - 2,152
+     - north 1,031, south 968, west 78, east 75
+
+The SRAMs stand upright in one row across the middle band, with their pins on
+the long west edge on M4. They are placed in eight pairs with the pin edges of
+each pair facing a shared channel, four pairs west of the center and four east,
+and the center of the die from the middle band to the south edge is left for
+the shifter. The channel of a pair holds its write and read data registers and
+its pointer copy.
+
+The write side is bit-sliced into eight columns, west to east. Column *n*
+holds bits 64\ *n* to 64\ *n* + 63 of both ingress ports, their slot selection,
+and the pair that it writes, which is SRAM 1 + *n* (beat bits 64 + 64\ *n*, even
+slots) and SRAM 9 + *n* (beat bits 576 + 64\ *n*, odd slots) for *n* = 0 to 6.
+Column 7 holds SRAM 8 and SRAM 0, the second of which takes the header and the
+carried end of each odd slot. The ingress pins sit above their own column, so
+only the header, control and CRC bits travel sideways. The column CRC trees
+come to several thousand cells, more than the north band holds beside the
+ingress buffers, so they are placed below the pairs. Band heights are set from
+the cell count of the first synthesis.
+
+The read side gathers all 1,024 bits from the eight channels into the shifter,
+512 from each side, through one register stage. The lanes sit in the south band
+under the innermost pairs, lanes 0 and 1 west of the shifter and lanes 2 and 3
+east, with their pins on the south edge below them. ``flm_replay_ctrl`` and
+``flm_counters`` sit at the center beside the clock root, and ``flm_regs`` at the
+east end with its pins. The west pins feed the center controller directly,
+since 500 ps of input delay leaves time for about 175 um of buffered wire.
+
+The shifter's window write is the densest wiring of the block. A shift of 0 to
+1,024 bits in steps of 4 has stages of 4, 8, up to 1,024 bits, so a layout with
+the bit index along one axis has 4 + 8 + … + 1,024 = 2,044 wires crossing its
+middle. The kit's tracks give the following capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layers
+     - Pitch
+     - Tracks per um, after the 0.25 adjustment
+   * - M4 and M6 (horizontal)
+     - 48 and 64 nm
+     - 27.3
+   * - M5 and M7 (vertical)
+     - 48 and 64 nm
+     - 27.3
+
+Laid out along the long axis, the window would need 2,044 / 27.3 = 75 um of
+height before power straps, more than the core's height. The window is
+therefore folded so that its bit index runs mainly along the short axis and
+the long shift distances use M5 and M7, where 2,044 tracks need about 75 um of
+shifter width. The track count of the folded layout is checked on the
+congestion map of the first global route.
+
+
+Clock trunk and gating
+======================
+
+clk_core enters at the center of the north edge, passes ``flm_clock_mux`` and a
+root buffer, and runs along a trunk on the long axis, east and west. Seven
+regional gates (``flm_clock_gate``) sit early on the trunk beside the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Gated clock
+     - Loads
+     - Extent
+   * - ``clk_ingress``
+     - Ingress buffers, packer, CRC
+     - full width, own trunk
+   * - ``clk_bank``
+     - SRAM clock pins, write and read data registers, pointer copies
+     - full width, own trunk on M6 and M7
+   * - ``clk_mapper``
+     - Mapper, shifter, distributor
+     - center
+   * - ``clk_lane[0]`` to ``clk_lane[3]``
+     - One lane each
+     - under the innermost pairs
+
+The replay controller, the counters and the synchronisers stay on the ungated
+root clock. Each gate enable is a flop in the top on the root clock that loads
+the unit's ``busy`` or the reset force, where ``busy`` is computed from the
+unit's registered state only, never from a port input of the same cycle. A
+gated clock therefore resumes two edges after ``busy`` rises. A lane's gate is
+off only when the lane is unused at the current width, or when its output
+register and buffer are empty and no push is pending, because ``phyK_ready``
+arrives too late to decide the coming edge.
+
+The gate's clock pin is early on the trunk while its enable flop is clocked at
+the leaves, so the enable loses the difference in latency, about 200 ps. It
+drives the latch directly from a flop placed beside the gate, which leaves
+about 580 ps of setup slack (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Clock target
+     - Limit
+     - Plan
+   * - Insertion delay, port to every flop and SRAM clock pin
+     - 350 ps
+     - about 280 ps
+   * - Skew across the clk_core domain
+     - 80 ps
+     -
+   * - Each region's built latency against its planned latency
+     - 25 ps
+     - given in the trunk plan
+   * - clk_core flops behind a regional or local gate
+     - at least 85%
+     - about 94% (estimate)
+
+The gated share is estimated from the register widths of this specification.
+The gated regions hold about 11,700 flops (ingress buffers 2,048, write and read
+data registers 2,048, gather, window and word registers 4,032, lanes 2,880, and
+CRC, delay line, pointer copies and control about 700). The ungated logic holds
+about 730 (sequence table and controller 420, counters and snapshot 290,
+synchronisers and enable flops 20). Local gates inferred from register enables
+cover part of the rest. The SRAM clock pins are moved from the stock macro tree
+onto the bank's own tree. The far SRAMs are about 175 um from the root, which is
+why the bank trunk runs on M6 and M7.
