@@ -34,6 +34,11 @@ with enable 1 and the new width. A link whose transaction flits are never
 acknowledged keeps draining and never reaches running 0, and only a core reset
 then stops it.
 
+Every restart begins again at sequence 0, so the receive link layer must restart
+its own sequence with the link, and no ack or NAK of the previous run may reach
+the ``rl_*`` inputs once the enable rises again. A stale ack could otherwise
+retire a flit of the new run that was never delivered.
+
 
 Ack round trip
 ==============

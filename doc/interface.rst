@@ -302,7 +302,8 @@ A priority bit, set to port 0 by the core reset, chooses between the ports.
 
 The sequence number follows the replay rules. The piggybacked ack is the latest
 ``rl_rx_seq`` seen, and its valid bit is set if an ``rl_rx_seq_valid`` event has been
-seen since the link started. The NAK message carries the pending request. Both
+seen since the link started. While the valid bit is 0 the ack field is 0, since
+the link start clears both. The NAK message carries the pending request. Both
 are taken when the flit's beat 0 is built. Which of two events close to that
 cycle a flit carries is free, but a later flit never carries an older value. A
 replayed flit is bit-identical to its first transmission, including its

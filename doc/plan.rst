@@ -278,7 +278,10 @@ matching slot from constants. The terms below are used in the rules.
 
 1. Replay slots 0 to 24 are used in order and wrap. The packer may start a new
    flit while fewer than 25 flits are stored and fewer than two built flits are
-   unsent.
+   unsent. No flit starts in the slot that the read side took last while that
+   slot's reads may still be in progress. That hold ends at the next take or when
+   ``link_idle`` is 1, since an ack of the newest flit during a replay of the
+   oldest can otherwise leave nothing to send and no slot to write.
 2. The first flit built after the link starts has sequence number 0, and each
    new flit takes the next number modulo 1,024. A replayed flit is sent
    bit-identical to its first transmission, with the same header.
@@ -324,8 +327,9 @@ matching slot from constants. The terms below are used in the rules.
 
 12. The link states are STOPPED, RUNNING and DRAINING. The CTRL enable reaches
     clk_core through a two-flop synchroniser (``enable_sync``).
-13. STOPPED changes to RUNNING in the cycle in which ``enable_sync`` = 1 and
-    ``link_idle`` = 1. This is the enable rise. In that cycle the controller
+13. STOPPED changes to RUNNING in the cycle in which ``enable_sync`` = 1,
+    ``link_idle`` = 1 and no flit is between its start at the packer and its
+    commit to the replay buffer. This is the enable rise. In that cycle the controller
     captures the lane width and the replay timeout, and resets the sequence
     number, the slot pointers, the window, the timer, the count of flits started
     since the enable, the piggybacked ack valid bit and any pending NAK request.
