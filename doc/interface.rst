@@ -500,9 +500,9 @@ flop goes metastable.
    * - Core reset alone
      - ``tlN_ready`` is 0 after E3 and stays 0 until at least E3 after the release. A transfer at E1 to E3 completes and its flit is lost with the contents of the buffers. ``phyK_valid`` is 0 after E4, whatever ``phyK_ready`` does, so a word can still be taken at E4 and the words not taken are lost. Acks and NAKs are not seen during the reset. The registers keep their values, and if enable is 1 the link restarts with sequence 0 after the reset.
    * - Cfg reset alone
-     - ``cfg_ack`` is 0 after C3 until the internal reset has ended, three edges after the release. An access acknowledged at C1 to C3 completes. A write that is not acknowledged may or may not have changed the width or timeout. CTRL enable clears, so the link drains and stops. A counter read in flight is dropped.
+     - ``cfg_ack`` is 0 after C3 until the internal reset has ended, three edges after the release. An access acknowledged at C1 to C3 completes. A write that is not acknowledged may or may not have changed the width or timeout. CTRL enable is 0 after C3, so the link drains and stops. A counter read in flight is dropped.
    * - Both resets together
-     - Each domain behaves as above and the counters clear. The link stays stopped until enable is written. The resets may be released in either order, and an enable written while the core is still in reset starts the link after the core reset ends.
+     - Each domain behaves as above and the counters clear. If the cfg pin falls no later than the core pin, the link stays stopped until enable is written. If it falls later, the core may restart the link before the enable clears, and the link then drains and stops as for a cfg reset alone. The resets may be released in either order, and an enable written while the core is still in reset starts the link after the core reset ends.
    * - Counter read and core reset
      - The read completes after the core leaves reset, with either the value before the reset or a count from zero after it.
    * - Counter read and cfg reset

@@ -250,9 +250,11 @@ while the mapper is inside a flit waits for that flit to finish. The requirement
 of at most 12 cycles without contention is judged on a NAK that finds the read
 side at a flit boundary, and the wait for a flit in progress is the contention
 that it excludes. The testbench issues the NAK at every cycle of a flit period
-at each width. The least latency over the phases is the NAK that finds the
-lanes at a flit boundary, and ``nak_replay_cycles`` is that least latency, the
-largest over x1, x2 and x4 (goal at most 12, planned 9).
+at each width, in two passes, because the read side's flit boundary moves
+against the message start on the lanes from flit to flit. The least latency
+over the phases is the NAK that finds the lanes at a flit boundary, and
+``nak_replay_cycles`` is that least latency, the largest over x1, x2 and x4
+(goal at most 12, planned 9).
 ``nak_replay_worst_cycles`` is the largest over every phase and width (planned
 about 15, 20 and 31 cycles at x4, x2 and x1, which is 9 plus one flit time). The
 rates above are measured as ``x4_cycles_per_flit``, ``x2_cycles_per_flit`` and
@@ -328,17 +330,21 @@ matching slot from constants. The terms below are used in the rules.
 12. The link states are STOPPED, RUNNING and DRAINING. The CTRL enable reaches
     clk_core through a two-flop synchroniser (``enable_sync``).
 13. STOPPED changes to RUNNING in the cycle in which ``enable_sync`` = 1,
-    ``link_idle`` = 1 and no flit is between its start at the packer and its
-    commit to the replay buffer. This is the enable rise. In that cycle the controller
-    captures the lane width and the replay timeout, and resets the sequence
-    number, the slot pointers, the window, the timer, the count of flits started
-    since the enable, the piggybacked ack valid bit and any pending NAK request.
+    ``link_idle`` = 1, no flit is between its start at the packer and its
+    commit to the replay buffer, and at least seven cycles have passed since
+    the core reset ended (section Resets). This is the enable rise. In that
+    cycle the controller captures the lane width and the replay timeout, and
+    resets the sequence number, the slot pointers, the window, the timer, the
+    count of flits started since the enable, the piggybacked ack valid bit and
+    any pending NAK request.
     Built flits that were never started are discarded.
 14. RUNNING changes to DRAINING when ``enable_sync`` = 0. While draining, the
     packer takes no transaction flit and builds only empty flits. The ingress
     buffers keep the flits they hold until the next enable. Whether a flit that
     is being built when the drain begins takes further transaction flits is
-    free, and its slot-valid mask always tells.
+    free, and its slot-valid mask always tells. A flit begun while draining
+    stays empty even when the link stops before its last beat is built,
+    because it is never sent and would lose what it took.
 15. DRAINING changes to STOPPED at a flit boundary of the read side when the
     count of flits started since the enable, replays included, is a multiple of
     12\ *W* and no stored flit carries a transaction flit. Acks, NAKs and the
@@ -421,7 +427,17 @@ completes after the core leaves reset.
 
 A cfg reset alone clears CTRL enable, so the core drains and stops as for a
 disable. The width and timeout fields keep their values, and a counter read in
-flight is dropped without an acknowledge. Both resets may be asserted and
+flight is dropped without an acknowledge.
+
+The enable is cleared from the first clk_cfg edge at which ``reset_sync_n`` is
+0, like ``cfg_ack``, and the core takes no enable rise in the first seven
+cycles after its own reset ends. When both pins fall together, the cleared
+enable is then 0 in clk_core by about 23 ns after the pin edge, even with a
+metastable first flop in each synchroniser, while the core can start no sooner
+than 26 cycles after it. The link therefore stays stopped after both resets.
+Without the hold, a core reset of minimum length could end before the enable
+falls, and a flit built in that gap would carry transaction flits and keep the
+link running through a whole drain. Both resets may be asserted and
 released in any order, and the outcomes at the ports are given in the interface
 specification, section Requests that meet.
 

@@ -429,55 +429,60 @@ module flm #(
   );
 
   // mapper
-  logic          beat_valid;
-  logic          beat_last;
+  logic          beat_valid_next;
+  logic          beat_last_next;
   logic [1023:0] beat_data;
   logic          beat_take;
+  logic          beat_take_next;
+  logic          advance;
   logic          push;
   logic          window_empty;
   logic          read_idle;
 
   flm_mapper u_mapper (
-    .clk          (clk_mapper),
-    .reset        (core_reset),
-    .width        (width),
-    .link_running (link_running),
-    .send_valid   (send_valid),
-    .send_slot    (send_slot),
-    .send_replay  (send_replay),
-    .send_take    (send_take),
-    .rd_en        (rd_en),
-    .rd_addr      (rd_addr),
-    .rd_capture   (rd_capture),
-    .rd_data      (rd_data),
-    .beat_valid   (beat_valid),
-    .beat_last    (beat_last),
-    .beat_data    (beat_data),
-    .beat_take    (beat_take),
-    .push         (push),
-    .window_empty (window_empty),
-    .idle         (read_idle),
-    .busy         (mapper_busy)
+    .clk             (clk_mapper),
+    .reset           (core_reset),
+    .width           (width),
+    .link_running    (link_running),
+    .send_valid      (send_valid),
+    .send_slot       (send_slot),
+    .send_replay     (send_replay),
+    .send_take       (send_take),
+    .rd_en           (rd_en),
+    .rd_addr         (rd_addr),
+    .rd_capture      (rd_capture),
+    .rd_data         (rd_data),
+    .beat_valid_next (beat_valid_next),
+    .beat_last_next  (beat_last_next),
+    .beat_data       (beat_data),
+    .beat_take       (beat_take),
+    .beat_take_next  (beat_take_next),
+    .advance         (advance),
+    .window_empty    (window_empty),
+    .idle            (read_idle),
+    .busy            (mapper_busy)
   );
 
   // shifter
-  logic         word_ready;
+  logic         word_valid;
   logic [959:0] word_data;
   logic         push_pending;
 
   flm_shifter u_shifter (
-    .clk          (clk_mapper),
-    .reset        (core_reset),
-    .width        (width),
-    .beat_valid   (beat_valid),
-    .beat_last    (beat_last),
-    .beat_data    (beat_data),
-    .beat_take    (beat_take),
-    .push         (push),
-    .word_ready   (word_ready),
-    .word_data    (word_data),
-    .push_pending (push_pending),
-    .empty        (window_empty)
+    .clk             (clk_mapper),
+    .reset           (core_reset),
+    .width           (width),
+    .beat_valid_next (beat_valid_next),
+    .beat_last_next  (beat_last_next),
+    .beat_data       (beat_data),
+    .beat_take       (beat_take),
+    .beat_take_next  (beat_take_next),
+    .advance         (advance),
+    .push            (push),
+    .word_valid      (word_valid),
+    .word_data       (word_data),
+    .push_pending    (push_pending),
+    .empty           (window_empty)
   );
 
   // distributor
@@ -488,8 +493,9 @@ module flm #(
   logic [3:0][239:0] lane_data;
 
   flm_distributor u_distributor (
+    .clk          (clk_mapper),
     .width        (width),
-    .word_ready   (word_ready),
+    .word_valid   (word_valid),
     .word_data    (word_data),
     .read_idle    (read_idle),
     .window_empty (window_empty),

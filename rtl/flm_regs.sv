@@ -101,8 +101,10 @@ module flm_regs (
 
   assign write_now = ack_allowed & plain_done & cfg_write;
 
+  // enable clears from the first edge of a cfg reset, so that a core reset asserted at the same moment
+  // ends after the cleared enable has reached clk_core
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (~ack_allowed) begin
       enable <= 1'b0;
     end else if (write_now & (cfg_addr == CTRL_ADDR)) begin
       enable <= cfg_wdata[0];

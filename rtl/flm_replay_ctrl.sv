@@ -166,6 +166,21 @@ module flm_replay_ctrl (
     end
   end
 
+  // hold the start for seven cycles after a core reset, because a cfg reset asserted together with it
+  // can clear the enable that late in clk_core
+  logic [2:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= 3'd0;
+    end else if (~settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
   // link state
   logic       start_link;
   logic       stop_link;
@@ -175,7 +190,7 @@ module flm_replay_ctrl (
   logic [1:0] link_state_next;
 
   // a flit still in the packer or the crc stage would commit into the new window, so the start waits for it
-  assign start_link = (link_state == STOPPED) & enable_sync & link_idle & (unsent_count == committed_count);
+  assign start_link = (link_state == STOPPED) & enable_sync & link_idle & (unsent_count == committed_count) & settled;
   assign no_transaction = ~|(stored & carries);
 
   always_comb begin
@@ -390,12 +405,13 @@ module flm_replay_ctrl (
       send_valid <= 1'b0;
       send_replay <= 1'b0;
       build_allowed <= 1'b0;
-      build_empty_only <= 1'b0;
+      build_empty_only <= 1'b1;
     end else begin
       send_replay <= link_on_next & replay_next;
       send_valid <= link_on_next & (replay_next | (committed_next != 2'd0));
       build_allowed <= link_on_next & (unsent_next < 2'd2) & ~write_blocked;
-      build_empty_only <= link_state_next == DRAINING;
+      // a flit begun in the drain can finish after the stop and is never sent, so it stays empty too
+      build_empty_only <= link_state_next != RUNNING;
     end
   end
 

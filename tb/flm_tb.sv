@@ -266,7 +266,7 @@ module flm_tb;
   logic [5119:0] stored_flit [longint];
   bit boundary_clean = 1;
   longint lane_words_taken [4] = '{default: 0};
-  longint last_progress_edge = 0;
+  longint progress_edges [$];
   longint last_rewind_edge = 0;
 
   // rewinds asked for by NAKs
@@ -351,6 +351,22 @@ module flm_tb;
     return value;
   endfunction
 
+  function automatic void note_progress(longint at_edge);
+    progress_edges.push_back(at_edge);
+    while (progress_edges.size() > 1 && progress_edges[1] <= core_cycle - 400)
+      void'(progress_edges.pop_front());
+  endfunction
+
+  // the last ack or NAK progress at or before an edge, 0 when none is known
+  function automatic longint progress_at(longint at_edge);
+    longint value;
+    value = 0;
+    foreach (progress_edges[i])
+      if (progress_edges[i] <= at_edge)
+        value = progress_edges[i];
+    return value;
+  endfunction
+
   function automatic void clear_rewinds();
     rewind_targets.delete();
     rewind_edges.delete();
@@ -402,7 +418,8 @@ module flm_tb;
     rx_nak_sent.delete();
     rx_nak_position = -1;
     lane_words_taken = '{default: 0};
-    last_progress_edge = core_cycle;
+    progress_edges.delete();
+    note_progress(core_cycle);
     last_rewind_edge = core_cycle;
   endfunction
 
@@ -475,7 +492,7 @@ module flm_tb;
     else
       acks_acted++;
     set_floor(index + 1);
-    last_progress_edge = core_cycle + 1;
+    note_progress(core_cycle + 1);
     foreach (rewind_targets[i])
       if (rewind_targets[i] < floor_index)
         rewind_optional[i] = 1;
@@ -491,7 +508,7 @@ module flm_tb;
       fail("bench: a NAK was sent when the link may already have stopped");
     naks_acted++;
     if (index > floor_index)
-      last_progress_edge = core_cycle + 1;
+      note_progress(core_cycle + 1);
     set_floor(index);
     foreach (rewind_optional[i])
       rewind_optional[i] = 1;
@@ -616,6 +633,7 @@ module flm_tb;
   function automatic void judge_order(longint index);
     longint next;
     longint low;
+    longint progress;
     bit matched;
     bit may_fill;
     next = previous_index + 1;
@@ -644,9 +662,12 @@ module flm_tb;
         if (epoch_timeout != 0)
           timer_rewinds_unsure++;
       end else if (epoch_timeout != 0) begin
+        // a rewind taken just before an ack reaches the lanes after that ack, so the timer is judged
+        // against the progress made FLOOR_LAG_CYCLES before the flit
         timer_rewinds++;
-        if (message_first_edge < last_progress_edge + epoch_timeout)
-          fail($sformatf("timer rewind to flit %0d seen %0d cycles after the last ack progress, timeout %0d", index, message_first_edge - last_progress_edge, epoch_timeout));
+        progress = progress_at(message_first_edge - FLOOR_LAG_CYCLES);
+        if (message_first_edge < progress + epoch_timeout)
+          fail($sformatf("timer rewind to flit %0d seen %0d cycles after ack progress, timeout %0d", index, message_first_edge - progress, epoch_timeout));
         if (message_first_edge < last_rewind_edge + epoch_timeout - TIMER_SLACK_CYCLES)
           fail($sformatf("timer rewind to flit %0d seen %0d cycles after the previous rewind, timeout %0d", index, message_first_edge - last_rewind_edge, epoch_timeout));
       end else begin
@@ -1747,7 +1768,8 @@ module flm_tb;
       link_start(width, 0);
       wait_flits(10, 400);
       phases = (MESSAGE_SYMBOLS + WORD_SYMBOLS * lanes - 1) / (WORD_SYMBOLS * lanes) + 1;
-      for (int pass = 0; pass < (width == WIDTH_X4 ? 2 : 1); pass++)
+      // the read side's flit boundary drifts against the lane message start, so one pass can miss it
+      for (int pass = 0; pass < 2; pass++)
         for (int phase = 0; phase < phases; phase++) begin
           nak_at_phase(phase, latency);
           if (latency >= 0) begin
@@ -1802,6 +1824,14 @@ module flm_tb;
         lane_stall_until[k] = core_cycle + 8;
       wait_core(20);
 
+      // short stalls of every active lane together leave the window at low fill levels with no word leaving
+      for (int cycle = 0; cycle < 1500; cycle++) begin
+        if ($urandom % 2 == 0)
+          for (int k = 0; k < lanes; k++)
+            lane_stall_until[k] = core_cycle + 1 + $urandom % 3;
+        wait_core(1);
+      end
+
       ready_mode = READY_RANDOM;
       ready_percent = 50;
       link_stop();
@@ -1832,6 +1862,14 @@ module flm_tb;
     wait_flits(120, 120 * 8);
     if (seen_replays - replays < 60)
       fail($sformatf("only %0d replays in 120 flits with acks withheld", seen_replays - replays));
+
+    // with the window full the next slot to write is the oldest flit's own, so walk it through every slot
+    step("acks of the oldest flit one at a time while the window is full");
+    for (int i = 0; i < WINDOW_FLITS; i++) begin
+      request_ack(floor_index);
+      wait_core(40);
+    end
+    wait_flits(30, 600);
     newest = highest_index;
     request_ack(newest);
     ack_enable = 1;
@@ -1890,6 +1928,13 @@ module flm_tb;
     ack_due.delete();
     ack_indexes.delete();
     wait_core(700);
+
+    // one ack at a time, each left to a timer rewind, walks the oldest flit through every slot
+    step("acks of the oldest flit, each followed by a timer rewind to the next");
+    for (int i = 0; i < WINDOW_FLITS; i++) begin
+      request_ack(floor_index);
+      wait_core(100);
+    end
     ack_enable = 1;
     wait_flits(30, 600);
     if (timer_rewinds == 0)
@@ -1954,6 +1999,41 @@ module flm_tb;
       check_counters($sformatf("drain at x%0d from flit %0d", lanes_of(width), at_flits));
   endtask
 
+  // one transaction flit left unacknowledged holds the link in the drain past a stop point, whichever
+  // replay slot holds it
+  task automatic drain_unacknowledged(int width);
+    bit [WINDOW_FLITS-1:0] slots_seen;
+    logic [31:0] status;
+    longint accepted_before;
+    slots_seen = '0;
+    source_mode = '{default: SOURCE_OFF};
+    for (int attempt = 0; attempt < 2 * WINDOW_FLITS && slots_seen != '1; attempt++) begin
+      link_start(width, 0);
+      wait_epoch_flits(2 + attempt % WINDOW_FLITS, 400);
+      accepted_before = accepted[0];
+      source_mode[0] = SOURCE_ALWAYS;
+      while (accepted[0] == accepted_before)
+        @(posedge clk_core);
+      source_mode[0] = SOURCE_OFF;
+      ack_enable = 0;
+      ack_due.delete();
+      ack_indexes.delete();
+      while (undelivered[0].size() != 0)
+        @(posedge clk_core);
+      slots_seen[last_transaction_index % WINDOW_FLITS] = 1'b1;
+      link_disable();
+      wait_epoch_flits(epoch_flits + stop_multiple(lanes_of(width)) + 4, 2000);
+      reg_read(REG_STATUS, status);
+      if (status[0] != 1'b1)
+        fail($sformatf("the link stopped with flit %0d, which carries a transaction flit, unacknowledged", last_transaction_index));
+      ack_enable = 1;
+      wait_stopped(4000);
+    end
+    if (slots_seen != '1)
+      fail($sformatf("bench: the unacknowledged drains reached replay slots %b only", slots_seen));
+    check_counters("drains with a transaction flit unacknowledged");
+  endtask
+
   task automatic restart_case(int width);
     longint previous;
     link_start(width, 0);
@@ -1983,6 +2063,8 @@ module flm_tb;
       drain_case(WIDTH_X2, 24 + residues_x2[i], 1, i == 2, i == 1);
     foreach (residues_x4[i])
       drain_case(WIDTH_X4, 48 + residues_x4[i], 3, i != 0, i == 3);
+    drain_unacknowledged(WIDTH_X4);
+    source_mode = '{default: SOURCE_RANDOM};
     restart_case(WIDTH_X4);
     restart_case(WIDTH_X1);
     link_start(WIDTH_X2, 0);
@@ -2080,6 +2162,15 @@ module flm_tb;
     finish_test();
   endtask
 
+  function automatic bit zero_flit_waiting(int port);
+    if (offer_pending[port] && tl_data[port] == '0)
+      return 1;
+    foreach (undelivered[port][i])
+      if (undelivered[port][i] == '0)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic run_ingress();
     power_up(0, 0);
     rx_events = 1;
@@ -2102,6 +2193,11 @@ module flm_tb;
     source_data = '{DATA_ZERO, DATA_RANDOM};
     source_percent = '{70, 90};
     wait_core(200);
+
+    // zero flits waiting on both ports at once cannot be told apart at the far end
+    source_data = '{DATA_RANDOM, DATA_RANDOM};
+    while (zero_flit_waiting(0))
+      @(posedge clk_core);
     source_data = '{DATA_RANDOM, DATA_ZERO};
     wait_core(200);
     source_data = '{DATA_RANDOM, DATA_RANDOM};

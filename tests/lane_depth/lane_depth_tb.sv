@@ -9,7 +9,7 @@ module lane_depth_tb;
   logic                  clk;
   logic                  reset;
   logic [1:0]            width;
-  logic                  word_ready;
+  logic                  word_valid;
   logic [959:0]          word_data;
   logic                  push;
   logic [3:0]            lane_push;
@@ -37,11 +37,12 @@ module lane_depth_tb;
   end
 
   flm_distributor distributor (
+    .clk(clk),
     .width(width),
-    .word_ready(word_ready),
+    .word_valid(word_valid),
     .word_data(word_data),
     .read_idle(1'b1),
-    .window_empty(~word_ready),
+    .window_empty(~word_valid),
     .lane_free(lane_free),
     .lane_empty(lane_empty),
     .push(push),
@@ -58,7 +59,7 @@ module lane_depth_tb;
       .active(lane_active[lane]),
       .push(lane_push[lane]),
       .push_data(lane_data[lane]),
-      .push_pending(word_ready),
+      .push_pending(word_valid),
       .push_ready(lane_free[lane]),
       .out_valid(out_valid[lane]),
       .out_data(out_data[lane]),
@@ -106,7 +107,7 @@ module lane_depth_tb;
     width = 2'(code);
     lanes = 1 << code;
     stall = stalls;
-    word_ready = 1'b0;
+    word_valid = 1'b0;
     reset = 1'b1;
     cycle = 0;
     first_valid = -1;
@@ -116,12 +117,12 @@ module lane_depth_tb;
     repeat (4) @(posedge clk);
     #0.1;
     reset = 1'b0;
-    word_ready = 1'b1;
+    word_valid = 1'b1;
     wait (last_word >= 0 || cycle >= 4 * WORDS);
     #0.1;
     if (last_word < 0)
       errors = errors + 1;
-    word_ready = 1'b0;
+    word_valid = 1'b0;
     stall = 1'b0;
     repeat (DEPTH + 3) @(posedge clk);
     #0.1;
