@@ -30,7 +30,7 @@ revised architecture. Bench runs are named by their plusargs.
    * - R3
      - At x1 about 2,850 bits stood ahead of a replayed beat, so a NAK at the best phase reached the lanes after 17 cycles (10 at x2).
      - high
-     - Read-ahead is capped by width and the rewind is taken at the next flit boundary. The channel read register is counted, giving 9 cycles planned. The wait for a flit in progress is taken as the contention that the target excludes. The review questioned that reading as a relaxation, so both figures are reported.
+     - Read-ahead is capped by width and the rewind is taken at the next flit boundary. The channel read register is counted, and the word queue replaces a separate lane buffer stage, giving 8 cycles planned and measured. The wait for a flit in progress is taken as the contention that the target excludes. The review questioned that reading as a relaxation, so both figures are reported.
      - ``+test=nak`` (``nak_replay_cycles``, ``nak_replay_worst_cycles``)
    * - R4
      - Lane 2 held word A with ready low in cycle *n* − 1 and high in *n*. The enable registered at edge *n* blocked edge *n* + 1, so the PHY took A at *n* + 1 and again at *n* + 2.

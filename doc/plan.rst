@@ -128,22 +128,32 @@ writes are delayed by the CRC latency and the other fifteen are not.
 
 The read side starts a flit when the controller offers one. The mapper issues
 five beat reads, which pass through eight registered pointer copies (one per
-SRAM pair), the SRAM read and the channel read registers into a gather register
-and then the window. Beat 4 and its 20 zero pad bits are written into the
+SRAM pair), the SRAM read and the channel read registers into a two-entry gather
+queue and then, through an 8-stage rotator, the window. At most four beats are
+between issue and the window (SRAM output, channel register and the two gather
+entries), and the flag that allows a read is registered and already counts the
+next cycle's window write. Beat 4 and its 20 zero pad bits are written into the
 window as one 1,044-bit write, so a flit takes five writes. Window offsets move
 in steps of 4 bits, so the write is a shift of 0 to 1,024 bits in steps of 4.
-Each cycle in which the distributor pushes, 240\ *W* bits leave the bottom of
-the window as one word for each of the *W* active lanes.
+The window hands words to a registered two-entry word queue of 960 bits. It
+drops one group of 240\ *W* bits only on a registered advance flag, set a cycle
+ahead when the queue will hold at most one word and a full group is in the
+window. Every wide select of the window, the rotator and the queue is therefore
+a register, and each is copied so that no copy drives more than 256 bits. Each
+cycle in which the distributor pushes, the queue's head goes to the *W* active
+lanes, one 240-bit word each.
 
 A lane's ready never leaves its lane. ``phyK_ready`` loads only that lane's
 output register, which refills from the lane's skid buffer. The distributor
 pushes into every active lane together, and only when every active buffer shows
 a free entry, which is a flag computed from registers. A stall therefore
 reaches the window and the read pipeline one cycle later through registered
-state. The mapper limits how far reads run ahead of the window (window fill plus
-beats in flight at most about 1,200 bits at x1 and 2,400 bits at x2, and the
-window itself at x4), so that a replayed flit never waits behind more than the
-flit already on the lanes.
+state. The distributor's push then touches only the word queue's pointer and
+count and each lane's own registers. The mapper limits how far reads run ahead
+of the window (window fill plus beats in flight at most six lane word groups at
+x1 and x2, that is 1,440 and 2,880 bits, and the four-beat limit alone at x4), so
+that a replayed flit never waits behind more than the flit already on the lanes.
+Six groups is the least that keeps full rate at x1 and x2.
 
 
 Rates and latency
@@ -235,15 +245,13 @@ every ready high. The planned stages are these.
    * - *t* + 4
      - Channel read registers
    * - *t* + 5
-     - Gather register
+     - Gather queue head
    * - *t* + 6
-     - Window
+     - Window, after the rotator
    * - *t* + 7
-     - Distributor word register
+     - Word queue
    * - *t* + 8
-     - Lane buffer
-   * - *t* + 9
-     - Lane output register
+     - Lane output register (the lane buffer is bypassed when it is empty)
 
 The rewind takes effect at the mapper's next flit start, so a NAK that arrives
 while the mapper is inside a flit waits for that flit to finish. The requirement
@@ -254,9 +262,9 @@ at each width, in two passes, because the read side's flit boundary moves
 against the message start on the lanes from flit to flit. The least latency
 over the phases is the NAK that finds the lanes at a flit boundary, and
 ``nak_replay_cycles`` is that least latency, the largest over x1, x2 and x4
-(goal at most 12, planned 9).
+(goal at most 12, planned 8).
 ``nak_replay_worst_cycles`` is the largest over every phase and width (planned
-about 15, 20 and 31 cycles at x4, x2 and x1, which is 9 plus one flit time). The
+about 14, 19 and 30 cycles at x4, x2 and x1, which is 8 plus one flit time). The
 rates above are measured as ``x4_cycles_per_flit``, ``x2_cycles_per_flit`` and
 ``x1_cycles_per_flit`` over at least 100 flits in steady state with every ready
 high. None of these figures moves with ``LANE_BUFFER_DEPTH`` between 1 and 3.
@@ -642,7 +650,7 @@ about 580 ps of setup slack (estimate).
 
 The gated share is estimated from the register widths of this specification.
 The gated regions hold about 11,700 flops (ingress buffers 2,048, write and read
-data registers 2,048, gather, window and word registers 4,032, lanes 2,880, and
+data registers 2,048, gather queue, window and word queue about 6,000, lanes 2,880, and
 CRC, delay line, pointer copies and control about 700). The ungated logic holds
 about 730 (sequence table and controller 420, counters and snapshot 290,
 synchronisers and enable flops 20). Local gates inferred from register enables

@@ -28,6 +28,7 @@ module flm_mapper (
   logic [6:0]    address_q;
   logic [6:0]    slot_address;
   logic          start_allowed;
+  logic          issue_allowed;
   logic          last_beat;
 
   logic [7:0]    word_size;
@@ -77,15 +78,15 @@ module flm_mapper (
   assign read_ahead_limit = 11'd6 * {3'b0, word_size};
 
   // beat issue
-  // awake_q is busy registered on the gated clock. A beat is issued only while it is set, since the edge that
-  // records the beat could otherwise be gated off.
-  // At most four beats are between issue and the window, one for each of the sram output, the channel
-  // register and the two gather entries, so a beat read from an sram never overwrites one not yet captured.
-  // The room flag counts the take decided for the coming cycle, so that rd_en and send_take come from
-  // registers.
+  // A beat is issued only while awake_q (busy registered on the gated clock) is set, since the edge that
+  // records it could otherwise be gated off.
+  // At most four beats are in flight, one each for the sram output, the channel register and the two gather
+  // entries, so no sram read overwrites a beat not yet captured. The room flag already counts the take
+  // decided for the coming cycle.
   assign start_allowed = send_valid & link_running;
-  assign rd_en = awake_q & within_limit_q & flight_room_q & (flit_active_q | start_allowed);
-  assign send_take = rd_en & ~flit_active_q;
+  assign issue_allowed = awake_q & within_limit_q & flight_room_q;
+  assign send_take = issue_allowed & start_allowed & ~flit_active_q;
+  assign rd_en = issue_allowed & (flit_active_q | start_allowed);
   assign slot_address = {send_slot, 2'b00} + {2'b00, send_slot};
   assign rd_addr = flit_active_q ? address_q : slot_address;
   assign last_beat = flit_active_q & (beat_q == 3'd4);
@@ -150,7 +151,7 @@ module flm_mapper (
     end
   end
 
-  // gather queue, entry 0 feeds the shifter
+  // gather queue, the head feeds the shifter
   assign head_load = gather_count_q == 2'd0 ? gather_load_q : gather_count_q == 2'd1 ? gather_load_q & beat_take : beat_take;
   assign second_load = gather_load_q & (gather_count_q == 2'd1) & ~beat_take;
 

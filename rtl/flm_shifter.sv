@@ -152,7 +152,8 @@ module flm_shifter (
   end
 
   // Wide selects get their own register copies, kept apart in synthesis, so that no copy drives more than
-  // 256 bits of the window or the queue output, or 64 of the rotator.
+  // 256 bits of the window or the queue output, or 64 of the rotator. Both polarities of a 2:1 select are
+  // registered, so that each mux bit maps to one and-or cell.
   for (genvar copy = 0; copy < 8; copy++) begin : g_shift_select
     (* keep *)
     always_ff @(posedge clk) begin
