@@ -204,7 +204,7 @@ every port is held to 2.0 ns on scan_clk.
      - 2.0 ns out
      - Read data, valid while ``cfg_ack`` is 1
 
-The module has one parameter, ``LANE_BUFFER_DEPTH`` (1 to 3, default 2). In the
+The module has one parameter, ``LANE_BUFFER_DEPTH`` (1 to 3, default 1). In the
 RTL the scan chains are not yet stitched, ``scan_in`` is unused and ``scan_out``
 is tied to 0.
 

@@ -103,7 +103,7 @@ Every unit is one module in one file.
      - Deals symbol *m* to lane *m* mod *W*, one 240-bit word per active lane
      - mapper and shifter
    * - ``flm_lane`` (four)
-     - Skid buffer of ``LANE_BUFFER_DEPTH`` entries (1 to 3, default 2) and the output register
+     - Skid buffer of ``LANE_BUFFER_DEPTH`` entries (1 to 3, default 1) and the output register
      - lane 0 to 3
    * - ``flm_counters``
      - Eight 32-bit event counters and the snapshot read across to clk_cfg

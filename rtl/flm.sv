@@ -1,5 +1,5 @@
 module flm #(
-  parameter int LANE_BUFFER_DEPTH = 2
+  parameter int LANE_BUFFER_DEPTH = 1
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
