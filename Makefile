@@ -13,7 +13,7 @@ endef
 RTL := $(filter-out rtl/fakeregfile_128x64.sv,$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/flm_func.sdc constraints/flm_electrical.sdc
 
-.PHONY: all synth scan floorplan pdn place repair congestion ci-place check-floorplan check-floorplan-selftest early clean FORCE
+.PHONY: all synth scan floorplan pdn place repair congestion ci-place check-floorplan check-floorplan-selftest early model lane-depth function picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair
@@ -102,6 +102,22 @@ check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) tests/cases/floorplan_faults.tcl
 
 ci-place: place early check-floorplan check-floorplan-selftest
+
+# the README's layout picture, from the repaired placement
+picture: $(BUILD_DIR)/5_repair.odb scripts/layout_picture.tcl
+	$(call run_openroad,scripts/layout_picture.tcl,picture)
+
+# replay protocol models, outside CI (rumur, about seven minutes)
+model:
+	sh model/murphi/run.sh build/model
+
+# distributor and lanes at buffer depths 1 to 3
+lane-depth:
+	bash tests/lane_depth/run.sh
+
+# bench, design and mutants by the sign-off command
+function:
+	signoff run signoff/flm.toml --only lock,design,bench,mutants --out build/signoff/function
 
 clean:
 	rm -rf $(BUILD_DIR)

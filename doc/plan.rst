@@ -508,8 +508,8 @@ Floorplan
 =========
 
 The outline is about 5:1, pressed between the transaction layer along the north
-edge and the PHY along the south edge. The sizes below are estimates from the
-planned cell count and are replaced by the figures of the first synthesis.
+edge and the PHY along the south edge. The sizes come from the first synthesis
+of the full RTL at ``LANE_BUFFER_DEPTH`` 1, after the scan flop swap.
 
 .. list-table::
    :header-rows: 1
@@ -518,21 +518,33 @@ planned cell count and are replaced by the figures of the first synthesis.
    * - Quantity
      - Value
      - Derivation
-   * - Standard cells (estimate)
-     - about 8,000 um²
-     - about 50,000 cells
+   * - Standard cells
+     - 10,652 um²
+     - 60,694 cells after synthesis, flops swapped to SDFH
    * - SRAMs
      - 4,494 um²
      - 16 × 8.36 × 33.6 um
-   * - Core area at 52% utilization (estimate)
-     - about 24,000 um²
-     - 12,494 / 0.52
-   * - Core outline at 5:1 (estimate)
-     - about 346 × 69 um
-     - √(24,000 × 5) wide
+   * - Core area at 52% utilization
+     - 29,132 um²
+     - (10,652 + 4,494) / 0.52
+   * - Core outline
+     - 385.3 × 75.6 um
+     - height 75.6 um (56 rows of 1.35 um), width from the area
+   * - Die outline
+     - 389.7 × 79.9 um
+     - 2.16 um margin on each side, aspect 4.9
+   * - Center gap for mapper, shifter and distributor
+     - 134.8 um wide
+     - 5,123 um² of their cells at 0.70 density over the 54.6 um below and beside the SRAM row
    * - Ports
      - 2,152
      - north 1,031, south 968, west 78, east 75
+
+The cell count is above the planned 50,000 because the shifter alone takes
+about 24,000 cells (its 8-stage rotator, the window merge and the registered,
+copied selects that 1.0 GHz needs), and the column CRC about 10,700. At buffer
+depth 1 each lane is about 1,000 cells, the least the lanes allow; depths 2 and 3
+add about 300 and 600 cells a lane with no change in rate.
 
 The SRAMs stand upright in one row across the middle band, with their pins on
 the long west edge on M4. They are placed in eight pairs with the pin edges of
