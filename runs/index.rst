@@ -1,0 +1,76 @@
+=====================
+Shaoxing-FLM run table
+=====================
+
+Every run is of the whole block ``flm`` at full size, at ASAP7's slow corner in
+mode ``func`` with 5% OCV (10% on the SRAM), 30 ps setup uncertainty and ideal
+clocks, on placement parasitics. Figures that rest on the SRAM's typical-only
+view are estimates. Hold, routing and DRC have not been run yet, so those columns
+are empty. Area is the standard cell area after the last stage, SRAMs excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (synthesis)
+     - Record
+   * - 1
+     - first integration, depth 2
+     - placement
+     - -683
+     - -1,095,883
+     -
+     -
+     -
+     - 85,485
+     - ``01_counter_events.rst``
+   * - 2
+     - counter events registered
+     - placement
+     - -1,491
+     - -2,601,813
+     -
+     -
+     -
+     - 88,681
+     - ``02_push_fanout.rst``
+   * - 3
+     - read side partly restructured
+     - timing repair at placement
+     - -3.5 (placement -194)
+     - -8.3
+     -
+     -
+     -
+     - 66,122
+     -
+   * - 4
+     - read side restructured, depth 2
+     - timing repair, trial global route
+     - -0.24 (placement -96)
+     - -0.24
+     -
+     - 227
+     -
+     - 61,835
+     - ``04_centre_congestion.rst``
+   * - 5
+     - depth 1 (commit eb7a525)
+     - timing repair, trial global route
+     - -5.7 (placement -89.5)
+     - -16.2
+     -
+     - 155
+     -
+     - 60,694
+     - ``05_depth1_placement.rst``
+
+Run 5's cell area is 15,508 um² with the SRAMs (53% of the core), 67,801 placed
+instances with buffers and taps, and 13 SLVT cells (0.02%).
