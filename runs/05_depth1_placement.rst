@@ -31,6 +31,65 @@ figures are estimates.
      -
      - 0.02% (13 cells)
 
+Cells by unit at synthesis (``build/flow/reports/synth_cells_by_unit.txt``;
+clock gates, synchronisers and the top's own 32 cells left out of the rows, not
+the total):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um²)
+   * - ``g_lane[0]``
+     - 1,031
+     - 191.9
+   * - ``g_lane[1]``
+     - 1,031
+     - 191.9
+   * - ``g_lane[2]``
+     - 1,031
+     - 191.9
+   * - ``g_lane[3]``
+     - 1,031
+     - 191.9
+   * - ``u_bank``
+     - 4,627
+     - 5172.2 (16 SRAMs 4,403)
+   * - ``u_counters``
+     - 1,296
+     - 183.7
+   * - ``u_crc``
+     - 10,658
+     - 1702.7
+   * - ``u_distributor``
+     - 632
+     - 84.5
+   * - ``u_ingress0``
+     - 2,699
+     - 422.0
+   * - ``u_ingress1``
+     - 2,699
+     - 422.0
+   * - ``u_mapper``
+     - 4,594
+     - 845.1
+   * - ``u_packer``
+     - 1,580
+     - 200.0
+   * - ``u_regs``
+     - 242
+     - 31.8
+   * - ``u_replay_ctrl``
+     - 3,555
+     - 470.3
+   * - ``u_shifter``
+     - 23,915
+     - 3721.7
+   * - ``total``
+     - 60,694
+     - 14035.1
+
 The worst paths after repair start at the replay controller's
 ``build_empty_only``, which sits at the north center and selects the packer's
 slot data into all 1,024 write data registers of the bank::
