@@ -69,7 +69,8 @@ ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and the Debian package 
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench and mutants |
 
-`build/` is scratch and is never committed.
+`bash .ci/run` took about 24 minutes from a clean clone with an empty HOME (11 passed, 0 failed, commit 47f357f),
+most of it synthesis and placement. `build/` is scratch and is never committed.
 
 ## Repository
 
