@@ -117,7 +117,7 @@ lane-depth:
 
 # bench, design and mutants by the sign-off command
 function:
-	signoff run signoff/flm.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/flm.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -40,6 +40,7 @@ are unchanged since.
 | Cell count | about 50,000 | 60,694 synthesised, 67,801 placed | run 5, 21% over, see below |
 | Signal layers | M1 to M7 | M2 to M7 set for signals, M8 and M9 for supplies only | floorplan check, run 5 |
 | Mutants caught | 85% of 30, 70% of 20 more in control logic | 100% and 100% | `signoff run --only mutants` |
+| RTL lines and branches covered by the bench | 90% each | 100% and 99.3% (266 of 268) | `signoff run --only coverage` |
 
 The NAK target holds "without contention", and it is judged on a NAK that finds the lanes at a flit boundary. A NAK that meets a flit already on the wire waits for it, up to one flit time, and that wait is the
 contention the target excludes. Both figures are printed; the plan, section Rates and latency, gives the
@@ -60,14 +61,14 @@ ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and the Debian package 
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test and cases, `signoff run signoff/flm.toml --only lock,design,bench,mutants`, the lane depth count, and `make ci-place`; its last line is `N passed, N failed` |
+| `bash .ci/run` | the test command: model self-test and cases, `signoff run signoff/flm.toml --only lock,design,bench,coverage,mutants`, the lane depth count, and `make ci-place`; its last line is `N passed, N failed` |
 | `make` | synthesis, scan flop swap, floorplan, power grid, placement and timing repair; each stage is saved under `build/flow/` and redone only when its inputs' content changes |
 | `make ci-place` | the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its self-test on eight broken copies |
 | `make congestion` | a trial global route with an overflow map (outside CI) |
 | `make picture` | the layout picture above |
 | `make model` | the two Murphi models of the replay protocol (outside CI, about seven minutes) |
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
-| `make function` | `signoff run` of lock, design, bench and mutants |
+| `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
 `bash .ci/run` took about 24 minutes from a clean clone with an empty HOME (11 passed, 0 failed, commit 47f357f),
 most of it synthesis and placement. `build/` is scratch and is never committed.
@@ -107,5 +108,5 @@ Open, in order:
 * Scan chains are not stitched (flops are swapped to SDFH with their scan inputs tied). The clock gates that
   synthesis infers still have their test enable tied low and must move onto `scan_en` with the stitching.
 * Trunk plan, clock tree, the clock targets, routing, GDS, the whole `signoff run` in both modes, the project's
-  own clock, gating, SLVT, enable slack and chain shift scripts, the four-state reset run, coverage and RTL freeze.
+  own clock, gating, SLVT, enable slack and chain shift scripts, the four-state reset run, and RTL freeze (coverage already runs in CI).
 * The locked limit `cells = 100000` states twice the planned size; it is listed in `signoff/pending`.
