@@ -84,7 +84,7 @@ $(BUILD_DIR)/5_repair.odb: $(BUILD_DIR)/repair.sum
 repair: $(BUILD_DIR)/5_repair.odb
 
 # clock tree to the trunk plan, then setup and hold repair at both corners
-$(BUILD_DIR)/cts.sum: $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/synchronisers.txt flow/cts.tcl flow/scan_reorder.tcl flow/shift_hold.tcl flow/clock_trunk.csv flow/setup.tcl flow/lib.tcl $(FUNC_SDC) constraints/flm_shift.sdc FORCE
+$(BUILD_DIR)/cts.sum: $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/synchronisers.txt flow/cts.tcl flow/scan_reorder.tcl flow/shift_hold.tcl flow/clock_procs.tcl flow/clock_trunk.csv flow/setup.tcl flow/lib.tcl $(FUNC_SDC) constraints/flm_shift.sdc FORCE
 	$(checksum)
 
 # the tree and its repair in func, then hold repair in shift in a session of its own
@@ -104,7 +104,7 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/grt.sum
 grt: $(BUILD_DIR)/7_grt.odb
 
 # fill and detailed route
-$(BUILD_DIR)/route.sum: $(BUILD_DIR)/7_grt.odb flow/shift_hold.tcl flow/route.tcl flow/layer_reserves.tcl flow/setup.tcl flow/lib.tcl constraints/flm_shift.sdc FORCE
+$(BUILD_DIR)/route.sum: $(BUILD_DIR)/7_grt.odb flow/shift_hold.tcl flow/clock_procs.tcl flow/route.tcl flow/layer_reserves.tcl flow/setup.tcl flow/lib.tcl constraints/flm_shift.sdc FORCE
 	$(checksum)
 
 # hold repair in shift in a session of its own, then fill and detailed route

@@ -6,16 +6,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  return $inst
-}
+source flow/clock_procs.tcl
 
 # the cell that insert_buffer made, which carries a number after the name it was given
 proc inserted {prefix} {
@@ -24,39 +15,6 @@ proc inserted {prefix} {
     error "[llength $cells] cells named $prefix*"
   }
   return [get_full_name [lindex $cells 0]]
-}
-
-proc input_pins {net} {
-  return [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-}
-
-proc output_net {name pin} {
-  return [[[find_inst $name] findITerm $pin] getNet]
-}
-
-# clock sinks below a net, through buffers, inverters and clock gates
-proc clock_sinks {net} {
-  set nets [list $net]
-  set sinks {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[regexp {^(SDFH|DFF)} $master] || $master eq "fakeregfile_128x64"} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
 }
 
 # trunk plan
@@ -440,14 +398,6 @@ foreach net [lsort -unique $trunk_nets] {
 puts "trunk nets with double spacing: [llength [lsort -unique $trunk_nets]]"
 save_stage 6_1_tree
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [sta::find_pin $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -537,37 +487,6 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "padding: $added delay buffers in $round rounds"
 
-# In shift, scan_clk reaches both trees through the clock muxes, so the short clk_cfg tree is delayed at
-# its root to clk_core's mean latency. In func the clocks are asynchronous and nothing depends on it.
-proc clock_flops {clock} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 1 && [get_full_name [lindex $clocks 0]] eq $clock &&
-        [regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend pins [get_full_name $pin]
-    }
-  }
-  return $pins
-}
-set core_flops [clock_flops clk_core]
-set cfg_flops [clock_flops clk_cfg]
-set cfg_root [[output_net u_cfg_clock_mux.cell_2 Y] getName]
-lassign [[find_inst u_cfg_clock_mux.cell_2] getLocation] cfg_x cfg_y
-set cfg_pads 0
-for {set round 0} {$round < 40} {incr round} {
-  set gap [expr {[mean_arrival $core_flops] - [mean_arrival $cfg_flops]}]
-  if {$gap < 30.0} {
-    break
-  }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $cfg_root -load_pins [input_pins $cfg_root] \
-    -location [list [expr {double($cfg_x) / $dbu}] [expr {double($cfg_y) / $dbu - 0.27}]] \
-    -buffer_name clk_cfg_pad -net_name clk_cfg_padded
-  incr cfg_pads
-  estimate_parasitics -placement
-}
-puts [format "clk_cfg: %d delay buffers at its root, mean latency %.1f ps against clk_core %.1f ps" \
-  $cfg_pads [mean_arrival $cfg_flops] [mean_arrival $core_flops]]
 save_stage 6_2_padded
 
 # scan chains in clock leaf order
