@@ -210,7 +210,7 @@ foreach sink $sinks {
       set stage root_buffer
       set ungated [expr {$ungated_root ne ""}]
       set trunk [expr {!$ungated}]
-    } elseif {[regexp {^clk_ungated_(gates|flops)_buffer} $inst]} {
+    } elseif {[regexp {^(clone_[0-9]+_)?clk_ungated_(gates|flops)_buffer} $inst]} {
       set stage ungated_buffer
       set ungated 1
     } elseif {[string match clk_pad* $inst]} {
