@@ -41,7 +41,10 @@ techmap -map flow/sync_reset_enable.v
 techmap
 opt -fast
 
-# local clock gates ahead of flop mapping
+# Local clock gates ahead of flop mapping. The replay timer keeps its enable as a D-input mux: its
+# enable is the deep ack and nak compare cone, which a gate, clocked ahead of the flops and with a setup
+# time of its own, needs about 110 ps sooner than a D input; gating its 16 flops saves little power.
+dffunmap -ce-only flm_replay_ctrl*/w:timer %ci1
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # register names survive mapping
