@@ -14,11 +14,12 @@ report_worst_slack -min > [report_file grt_before_repair_hold.txt]
 global_route -start_incremental
 unset_dont_use *_ASAP7_75t_SL
 repair_design
-# margins for what slack loses from these estimates to extraction after detailed routing, since the
-# repair stage there can only swap threshold flavours
+# a setup margin for what slack loses from these estimates to extraction after detailed routing, since
+# the repair stage there can only swap threshold flavours; hold takes its margin at the tree stage, since
+# hold repair under incremental global routing takes about a second a buffer
 repair_timing -setup -setup_margin 20 -max_passes 20
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file grt_congestion_incremental.rpt]
