@@ -499,12 +499,11 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew > [report_file cts_skew_before_repair.txt]
 
-# setup first, then hold at the fast corner with delay cells allowed, with a margin for what hold
-# loses from these estimates to extraction after detailed routing
+# setup first, then hold at the fast corner with delay cells allowed
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -max_passes 20
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use $dont_use
 detailed_placement
 check_placement -verbose

@@ -15,8 +15,7 @@ global_route -start_incremental
 unset_dont_use *_ASAP7_75t_SL
 repair_design
 # a setup margin for what slack loses from these estimates to extraction after detailed routing, since
-# the repair stage there can only swap threshold flavours; hold takes its margin at the tree stage, since
-# hold repair under incremental global routing takes about a second a buffer
+# the repair stage there can only swap threshold flavours
 repair_timing -setup -setup_margin 20 -max_passes 20
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
