@@ -216,7 +216,8 @@ foreach name $fixed {
 
 # The ungated root sinks hang on two buffers at the regional gates, one for their local gates and one for
 # their flops, so that each arrives one stage below the root like a region and is balanced as one branch.
-# They are added after repair_design, which otherwise buffers the new nets as data.
+# They are added after repair_design, which otherwise buffers the new nets as data, and stand FIRM on a
+# site of their row, since the tree builder moves and clones a movable driver of the nets it builds.
 set ungated_x [lindex [dict get $plan_rows ungated] 1]
 set ungated_y [lindex [dict get $plan_rows ungated] 2]
 set ungated {}
@@ -225,8 +226,18 @@ foreach {name offset} {clk_ungated_gates 0.0 clk_ungated_flops 1.5} {
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round(($ungated_x + $offset) * $dbu)}] [expr {round($ungated_y * $dbu)}]
-  $inst setPlacementStatus PLACED
+  set x [expr {round(($ungated_x + $offset) * $dbu)}]
+  set y [expr {round($ungated_y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      set site [[$row getSite] getWidth]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}] [$box yMin]
+      break
+    }
+  }
+  $inst setPlacementStatus FIRM
   lappend fixed [$inst getName]
   dict set ungated $name $inst
 }
