@@ -1,0 +1,152 @@
+===================================================
+Run 11: clean run of commit 0af3834
+===================================================
+
+Run 11 is meant as the release run of release 1.1: ``make signoff`` in a
+clean clone of commit 0af3834 with an empty ``build/``, on this machine's 15
+cores and 47 GB, started at 10:46 UTC and left to run without a change. The
+RTL is the frozen RTL of commit 495e67f. The flow is run 10's with these
+changes:
+
+* the tree stage repairs the new enable nets of the local gate copies with
+  the case analysis on scan_en and test_mode lifted, as placement does, so
+  that no SE pin of a copy hangs unbuffered on a scan_en net (commit 954c0f1,
+  tried at the tree stage in run 10's record);
+* the shift hold session holds scan_en at the scan flops' SE pins instead of
+  the port. A clock gate whose SE is held at 1 passes no clock edge in
+  OpenSTA, so the registers behind every gate were untimed in that session,
+  while sign-off times them. On run 10's final database the session's new
+  setting reports sign-off's -116.8 ps on ``u_regs.cfg_rdata[20]`` and the
+  same total, against a met session before;
+* the clk_cfg root's delay buffers are chosen in that session, on shift
+  timing, instead of at the tree stage on func timing: run 10's seven
+  buffers put the clk_cfg registers 128 ps after the clk_core registers in
+  shift, since scan_clk reaches the clk_cfg mux over a long wire;
+* global route repairs setup with a 20 ps margin, for the loss from its
+  estimates to extraction after detailed routing (run 10: from +0.2 ps to
+  -90.7 ps, 278 endpoints, mostly the shifter's high-fanout select nets);
+* synthesis leaves the replay timer ungated. Its gate's enable, the ack and
+  nak compare cone, was run 10's worst sign-off endpoint (-23.8 ps); as a
+  D-input mux the same cone gains the gate's clock lead (72 ps at SS) and the
+  gate's setup time (37.5 ps). 69 gates from synthesis instead of 70;
+* the trunk comparison classes the tree builder's clone of a stage buffer
+  as that stage (run 10: 10 sinks classed under no stage).
+
+Tries stopped before this run
+=============================
+
+Two clean runs were started and stopped at global route while the margins
+were set:
+
+* a hold margin of 20 ps at global route (instead of 5): the repair found
+  11,579 endpoints and was still inserting under incremental global routing
+  after 50 minutes (run 10: 548 buffers in about 8 minutes), and was
+  stopped. The setup margin in the same try reached +20.1 ps with 16 buffers
+  and 55 resized cells;
+* a hold margin of 20 ps at the tree stage (instead of 10): the repair found
+  17,523 endpoints, inserted 113 delay cells and stopped (RSZ-0064, unable
+  to repair within the margin), which left hold at -3.2 ps at the tree stage
+  against +8.7 ps with 10 ps.
+
+Both margins are back to run 10's values (10 ps at the tree stage, 5 ps at
+global route); run 10's figures for what hold loses after global route are
+in the closing list.
+
+Tree stage and global route
+===========================
+
+The tree stage built 1,174 local gates and copies of regional gates from 62
+synthesised local gates (run 10: 1,183 from 63), padded the tree with 73
+delay buffers in four rounds, and repaired hold with 499 delay cells (run 10:
+5,799; run 8: 11,017), under the fifth of run 8's count that was asked for.
+The drop follows from the scan enable repair: each local gate copy's SE pin
+now hangs on a buffered scan_en net instead of one of six nets with up to 242
+loads. On placement parasitics at the tree stage setup was -1.1 ps and hold
++8.7 ps. The shift session put two delay buffers at the clk_cfg root, which
+brought the clk_cfg registers' mean arrival in shift to 385.1 ps against
+clk_core's 390.4 ps, and mended hold in shift from -59.7 ps with 57 delay
+cells.
+
+The clock target check on the tree stage's database (6_3_func_repaired,
+placement parasitics, SS) gave insertion 390.3 ps, skew 84.9 ps, every
+region within 24.7 ps of the plan, no local or regional enable below zero
+(worst +4.2 ps) and 96.5% of clk_core flops gated (13,463 of 13,945 behind
+1,179 gates). The padding's fourth round raised the latest sink from 380.6 to
+387.1 ps on the stage's own measure; the rounds stop at four.
+
+Global route: no overflow (M2 53.8%, M3 42.3%, M4 49.8%, M5 19.6%, M6 44.6%,
+M7 3.3%). Before its repair setup was -91.9 ps and hold -17.7 ps; setup
+repair with the 20 ps margin reached +20.1 ps (16 buffers, 55 resized cells),
+and hold repair inserted 153 delay cells (387 endpoints). After legalisation
+and the incremental route the stage ends at setup +3.8 ps and hold +5.0 ps,
+so the hold repair and legalisation took most of the setup margin back. 75
+pins are over the slew limit at global route, none of them a local gate
+copy's: 50 scan flops' SE pins at up to 353 ps, the inverted test_mode net
+into the clk_cfg mux at 410 ps, and fanout buffers at up to 365 ps. The
+scan_en and test_mode nets are held by case analysis during this stage's
+repair, which therefore leaves them alone. The stage took
+10 min. The shift session after it inserted two delay cells.
+
+Detailed route
+==============
+
+The route stage started its router at 11:33 UTC on ten threads. Its first
+three passes left 55,792, 17,757 and 14,647 markers (run 10: 55,715, 18,751,
+16,080) in 1 h 27 min, at a peak of 35.7 GB. At the time of this record the
+router is still running; its result, the repair stage, the sign-off run and
+the project checks are not yet in. Until they are, release 1.0 (run 10) is
+the released layout.
+
+Wall time up to the router: synthesis to power grid 2 min, placement and
+repair 10 min, tree stage and shift session 9 min, global route and its
+repair 11 min, shift session 2 min, and the route stage's own global route
+and fill 12 min.
+
+
+Continuous integration
+======================
+
+``bash .ci/run`` in a clean clone of 0af3834 with an empty HOME, beside this
+run's first stages: 13 passed, 0 failed, in 25.5 minutes.
+
+
+Why routing adds skew: run 10's tree against its routed tree
+=============================================================
+
+Run 10's clk_core arrivals were timed at SS in func on the tree stage's
+database with the flow's placement estimate and on the routed database with
+the sign-off run's extracted parasitics, pin by pin over all 13,977 sinks.
+Skew grew from 65.6 to 98.1 ps and insertion from 371.4 to 384.3 ps while the
+mean latency stayed at 346.1 ps: the branches drift apart by a standard
+deviation of 12.0 ps (-39 to +33 ps per sink), the ungated flops 32 ps earlier
+and the bank flops 15 ps later. Split over the path, 80% of that spread lies
+in the wires of non-leaf clock nets: the root net 37%, the tree builder's
+upper levels (trunk rule) 33%, its last level to the local gates 10%. The
+leaf nets from the local gates to their flops, which the router keeps on M2
+and M3, make 1%.
+
+The root net is the largest single error because the tree builder had moved
+the ungated stage buffers and cloned one of them: ``clk_ungated_gates_buffer``
+at 274.4, 41.6 and its clone at 5.1, 27.0, against the plan's 194.8, 70.2.
+Location probes around each step of the tree stage show the move inside
+``clock_tree_synthesis``, which moves and clones a movable driver of a net
+that it builds. The estimate gets the total length of the tree's nets right
+(9.6 mm against 9.8 mm routed) but misses their capacitance per micron in
+opposite directions for the two spacing rules (trunk-rule nets 19% below,
+default-rule nets 12% above) and the routed shape of long nets. A single
+clock wire RC set to the routed mean predicted the routed arrivals worse
+(error 16.1 ps against 12.0); a global route's estimate on the same database
+followed them well (error 7.4 ps, correlation 0.80) but read 29 ps high on the
+mean. Padding on a global route's estimate, not tried, is the remaining
+candidate for the skew.
+
+After commit 0af3834: the ungated stage buffers held in place
+=============================================================
+
+Commit b8f5174 fixes the two ungated stage buffers on a site at the trunk
+plan's position before the tree. Tried at the tree stage on run 11's
+placement (clock target check on the tree stage's database, placement
+parasitics, SS): insertion 390.3 to 369.4 ps, skew 84.9 to 83.8 ps, every
+region within 16.3 ps of its plan (run 11: up to 24.7 ps), setup -1.1 to
++0.7 ps and hold +8.7 to +8.6 ps, with 829 delay cells against 499. No routed
+run has it, and run 11 does not.

@@ -19,9 +19,15 @@ stage failed there and was rewritten while the routed database stood, each fix w
 clean run of c781f58 has been made. Its whole `signoff run` ends in SIGNOFF FAIL: 23 checks pass; slack and
 electrical fail on items that the pending list names, and ir and clocks fail only on pending rows that still named
 run 8's misses, under which nothing fails any more (those rows are now removed). The same database judged again with the corrected pending list (commit 8c88d8c) gives SIGNOFF OPEN: 26 passed, slack and electrical open. Every figure below
-comes from run 10 unless its row says otherwise, and later commits change only documents, the pending list and the
-files that run 10 wrote (`runs/signoff.csv`, the layout picture), except the tree stage's scan enable repair
-(`flow/cts.tcl`, the commit after e703201), which is tried at the tree stage only and is in no routed run. What passes: drc, lvs and the routing check on a router that cleared every marker,
+comes from run 10 unless its row says otherwise.
+
+Later commits change the flow, and none of them is in a routed run yet: the tree stage repairs the scan enable nets of
+the local gate copies (954c0f1); the shift hold session times the registers behind clock gates and balances the
+clk_cfg tree in `shift` (c02e33d); the trunk comparison classes a cloned stage buffer (124dfc2); synthesis leaves the
+replay timer ungated (e5fae99); global route repairs setup with a 20 ps margin (0af3834); and the tree stage holds the
+ungated stage buffers at their planned place (b8f5174, tried at the tree stage only). Run 11 is a clean
+`make signoff` of 0af3834, meant as the release run of release 1.1; its detailed route was still running when this
+was written, and its record `runs/11_release.rst` gives its figures up to global route. What passes: drc, lvs and the routing check on a router that cleared every marker,
 the static IR drop at 1.30% on VDD and 1.20% on VSS against 2% (the grid derived in the specification, which
 predicted 1.31% and 1.20%), the chain shift through all sixteen chains on the routed netlist, SRAM input hold at
 FF, every regional gate enable at every corner, the gated share and the SLVT share, and every function check.
@@ -102,7 +108,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
-`bash .ci/run` took about 25 minutes from a clean clone with an empty HOME (13 passed, 0 failed, commit 8c88d8c),
+`bash .ci/run` took about 25 minutes from a clean clone with an empty HOME (13 passed, 0 failed, commit 0af3834),
 most of it synthesis and placement. `build/` is scratch and is never committed.
 
 ## Repository
@@ -136,33 +142,42 @@ checkout (run 10). `runs/signoff.csv` holds that run's main figures, written by 
 Open, each with its figure from run 10 and its cause:
 
 * Setup at SS, -23.8 ps on 9 endpoints: the enable of the replay controller's local gate `u_replay_ctrl.cell_3008`,
-  about 880 ps of logic from the lane valid and acknowledgement flops, and the enables of lane 1's local gates,
-  which come from `phy1_ready` (input budget 500 ps). The repair stage swaps threshold flavours only; the next step
-  is the RTL change that registers the replay controller's enable a cycle earlier.
+  which gates the replay timer and is about 880 ps of logic from the acknowledgement flops, and the enables of lane
+  1's local gates, which come from `phy1_ready` (input budget 500 ps). The repair stage swaps threshold flavours only.
+  Synthesis now leaves the replay timer ungated, so that its enable becomes a D-input mux that gains the gate's clock
+  lead and setup time (about 110 ps), and global route repairs setup with a 20 ps margin for the 90.7 ps that run 10
+  lost from global route to extraction. At run 11's tree stage no gate enable is below zero.
 * Hold at FF in `func`, -8.6 ps on 42 scan links between flops of different regions; the repair stage's RVT
   launch flops took it from -13.6 ps. Buffers need a route of their own, which the repair stage cannot do yet: its
   first form, which inserted 58 hold buffers and routed them, drove the router to about three million markers (run
-  10 record).
+  10 record). Two larger hold margins were tried in run 11's stopped starts: 20 ps at global route did not finish in
+  50 minutes, and 20 ps at the tree stage gave up at 113 delay cells with hold below zero (run 11 record).
 * Hold in `shift`, -116.8 ps at SS: the counter snapshot flops (clk_core tree) into `u_regs.cfg_rdata` (clk_cfg
-  tree). The shift hold repair in the flow sees this path as met; the cause of the difference from sign-off is not
-  found.
-* Slew, 1,737 pins over 320 ps, worst 5.16 ns: the scan enable pins of the 1,183 local clock gate copies. The clock
-  tree stage connects each copy's SE to the original gate's SE net, one of the scan_en nets that placement buffered,
-  so six of them carry 124 to 242 loads; scan_en is held by case analysis, so no later repair buffers them. The
-  tree stage now buffers those nets with the case lifted, as placement does: at the tree stage on the same
-  placement no SE pin is over the limit (29 pins over, worst 469 ps on test_mode into the clk_cfg mux); no routed
-  run has it yet (run 10 record).
+  tree). Cause found: the flow's shift session held scan_en at the port, and an ICG whose SE is held at 1 passes no
+  clock edge in OpenSTA, so the registers behind every gate went untimed there while sign-off times them; and the
+  clk_cfg root's delay buffers, chosen on func timing, put the clk_cfg registers 128 ps after clk_core's in `shift`.
+  The session now holds scan_en at the scan flops' SE pins and chooses those buffers on shift timing (c02e33d); in
+  run 11 it found -59.7 ps at the tree stage and mended it with 57 delay cells.
+* Slew, 1,737 pins over 320 ps, worst 5.16 ns: the scan enable pins of the 1,183 local clock gate copies, which the
+  clock tree stage joined unbuffered to the scan enable nets that placement had buffered. The tree stage now buffers
+  those nets with the case lifted (954c0f1). In run 11 no local gate copy's pin is over at global route, but 75
+  pins are: 50 scan flops' SE pins at up to 353 ps and the inverted test_mode net into the clk_cfg mux at 410 ps,
+  nets that case analysis holds during global route's repair, which therefore leaves them alone.
 * clk_core insertion at SS, 384 ps against 350 (tree stage 371 ps), and skew 98, 88 and 85 ps against 80 (tree
-  stage 65.6 and 60.1 ps): the routed clock wires add about 13 ps of insertion and 30 ps of skew over the tree
-  stage's placement estimates; the bank region is 26.6 ps late at SS. Three tries at insertion are recorded (run
-  8's tree, run 9's structure, a BUFx24 tree). The ungated gates' stage buffer sits 85 um from its planned place.
+  stage 65.6 and 60.1 ps); the bank region is 26.6 ps late at SS. Run 10's tree and routed tree, compared sink by
+  sink, drift apart by 12 ps (one standard deviation) with the mean unchanged; 80% of that lies in the wires of
+  non-leaf clock nets, the root net alone 37%, because the tree builder had moved the ungated stage buffers 85 um
+  and cloned one to the west edge. Holding them in place (b8f5174) took run 11's tree stage from 390.3 to 369.4 ps
+  of insertion and from 84.9 to 83.8 ps of skew; run 11 itself has 84.9 ps of skew at its tree stage. Padding on
+  a global route's estimate, which followed the routed arrivals within 7.4 ps, is not tried. Three tries at
+  insertion are recorded before this one (run 8's tree, run 9's structure, a BUFx24 tree).
 * The SS Liberty model differs from flat timing by 32.2 ps on the hold of `scan_in[0]`, over the check's 30 ps
   (`make views-check`); TT and FF agree within 31.8 and 23.9 ps. The model carries no OCV derate.
-* Hold delay cells: 5,799 at run 10's tree stage (run 8: 11,017), above the fifth asked for. With the tree
-  stage's scan enable repair (not in release 1.0) the same stage inserted 1,081; why was not analysed, and no routed
-  run has it.
-* The trunk comparison (`make trunk-compare`) classes 10 sinks under no regional gate or stage buffer, those of the
-  tree builder's clone of a stage buffer, and fails; its budget column holds run 8's measured stage delays.
+* Hold delay cells: 5,799 at run 10's tree stage (run 8: 11,017), above the fifth asked for; 499 at run 11's tree
+  stage, with the scan enable repair.
+* The trunk comparison (`make trunk-compare`) classed 10 sinks of run 10 under no stage, those of the tree builder's
+  clone of a stage buffer, and failed; it now classes the clone as its stage and passes on run 10's database (124dfc2).
+  Its budget column holds run 8's measured stage delays.
 * The clock-root tracing of `flow/scan_reorder.tcl` repeats that of `flow/scan_stitch.tcl`, and `flow/cts.tcl`
   computes a group's centroid in three places; both are left for the next change to those stages.
 * The 2D fold of the shifter window (design review R9) is not built; the layout routes without it.
