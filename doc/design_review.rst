@@ -168,16 +168,17 @@ were revised for run 9 and reviewed again against the requirements alone.
        buffer being added.
      - medium
      - None yet. The built skew is checked at every corner. The tree of run 9
-       stays within 80 ps at its tree stage, and the routed tree of run 10
-       does not (98.1 ps at SS, 85.0 ps at FF).
+       stays within 80 ps at its tree stage. The routed tree of run 11 stays
+       within it at TT and FF (71.0 and 61.3 ps) but not at SS (87.6 ps).
      - ``make clock-targets``, ``make clock-targets-final``
    * - T4
      - A 40 ps balancing step at a region's root can move the region past the
        25 ps region tolerance if the built tree decides the other way at the
        30 ps threshold.
      - medium
-     - None yet. The region check at both corners catches it: run 10's bank
-       region is 26.6 ps late at SS.
+     - None yet. The region check at both corners catches it. In run 11
+       every region is within 25 ps at SS and FF, the largest difference
+       being lane 0's, 23.1 ps early at SS.
      - ``make clock-targets-final``
    * - T5
      - A region's built latency was not defined.

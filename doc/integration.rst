@@ -9,11 +9,11 @@ management register master on the east. It is a flat hard block of 389.664 by
 notes give what the neighbours and the chip must provide beyond the port
 behaviour in the Shaoxing-FLM interface specification.
 
-Figures are from run 10, the release run of release 1.0 (``make signoff``
-on its routed database with extracted parasitics; the run 10 record says how
-it was run), unless a table says otherwise. Whether run 10 is signed off, and each open
-item with its figure, is in the run 10 record and the pending list of the
-sign-off configuration.
+Figures are from run 11, the release run of release 1.1 (commit 0af3834)
+(``make signoff`` on its routed database with extracted parasitics; the run 11
+record says how it was run), unless a table or sentence says otherwise. Whether
+run 11 is signed off, and each open item with its figure, is in the run 11
+record and the pending list of the sign-off configuration.
 
 
 Pins
@@ -21,7 +21,7 @@ Pins
 
 Every signal pin lies on the die edge. North and south pins are on M7
 (0.032 by 0.128 um, on the 0.064 um M7 track grid), and east and west pins on
-M4 (0.128 by 0.024 um, on the 0.048 um M4 grid). In run 10 every port meets a
+M4 (0.128 by 0.024 um, on the 0.048 um M4 grid). In run 11 every port meets a
 buffer inside the block.
 
 .. list-table::
@@ -52,7 +52,7 @@ buffer inside the block.
 The pins follow the data flow. Bits 64\ *n* to 64\ *n* + 63 of both
 transaction ports sit above column *n* of the write side, with ``tl0_data`` and
 ``tl1_data`` of each bit side by side, and each lane's pins sit on the south
-edge below that lane. The positions below are those of run 10 (the same as run 8's), given as pin centers.
+edge below that lane. The positions below are those of run 11 (the same as run 8's), given as pin centers.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ edge below that lane. The positions below are those of run 10 (the same as run 8
 
    * - Edge
      - Ports
-     - Position in run 10 (um)
+     - Position in run 11 (um)
    * - North
      - Transaction data, columns 0 to 3
      - x 2.26 to 127.31, 128 pins a column, about 31.3 um a column
@@ -133,25 +133,26 @@ clock pin to every flop and SRAM clock pin.
    :header-rows: 1
    :widths: 52 12 12 12 12
 
-   * - Run 10, routed database with extracted parasitics
+   * - Run 11, routed database with extracted parasitics (mean arrivals at
+       port registers: run 10)
      - SS
      - TT
      - FF
      - Limit
    * - clk_core insertion, latest sink (ps)
-     - 384
-     - 311
-     - 276
+     - 390
+     - 306
+     - 262
      - 350
    * - clk_core insertion, earliest and mean sink (ps)
-     - 278, 346
-     - 216, 273
-     - 184, 235
+     - 294, 346
+     - 228, 271
+     - 195, 232
      -
    * - clk_core skew (ps)
-     - 98
      - 88
-     - 85
+     - 71
+     - 61
      - 80
    * - clk_core mean arrival at its port registers (ps)
      - 320
@@ -170,12 +171,12 @@ clock pin to every flop and SRAM clock pin.
      -
 
 The insertion and skew rows come from the project's clock target check, and
-the mean arrivals from the sign-off command's clock check, which also finds
-every clk_core port register within 50 ps of their mean and the worst clock
-pin slew at 52.8 ps against 60. The insertion at SS and the skew at every
-corner miss their limits in run 10. In ``shift`` the clk_cfg tree is delayed
-at its root to within 30 ps of clk_core's mean, so every chain shifts on one
-balanced scan_clk.
+the mean arrivals from the sign-off command's clock check, which in run 10
+also found every clk_core port register within 50 ps of their mean and the
+worst clock pin slew at 52.8 ps against 60. The insertion and the skew at SS
+miss their limits in run 11, and both are met at TT and FF. In ``shift`` the
+clk_cfg tree is delayed at its root to within 30 ps of clk_core's mean, so
+every chain shifts on one balanced scan_clk.
 
 
 Port budgets
@@ -400,7 +401,7 @@ inverted.
    :widths: 14 16 14 56
 
    * - Chain
-     - Flops (run 10)
+     - Flops (run 11)
      - Clock in ``func``
      - Contents
    * - 0
@@ -420,7 +421,7 @@ visited in the same order, and inside a window the flops are ordered by clock
 leaf, latest leaf first, so that each link is captured no later than it is
 launched. The chain order in the routed netlist therefore differs from the
 placement order, and test patterns must be generated from the routed netlist.
-A shift simulation of run 10's routed netlist passes through every chain, each
+A shift simulation of run 11's routed netlist passes through every chain, each
 returning its stream after exactly its length (``make chain-shift-final``).
 
 
@@ -439,7 +440,7 @@ straps of the top layer of its grid. M8 and M9 carry no signals.
      - Width
      - Pitch
      - Pins
-   * - Run 10
+   * - Run 11
      - M9
      - 1.6 um
      - 10.8 um

@@ -980,8 +980,8 @@ at SS. It
 drives the latch directly from a flop placed beside the gate, which leaves
 about 500 ps of setup slack at SS.
 
-The enable slack of each regional gate in run 10, the release run, on its
-routed database with extracted parasitics in ``func``
+The enable slack of each regional gate in run 11, the release run of release
+1.1 (commit 0af3834), on its routed database with extracted parasitics in ``func``
 (``make clock-targets-final``, which writes the list of every gate's enable,
 local gate copies included, beside its report). The clock at CLK is the
 gate's capture clock latency and the launch is the late clock arrival at the
@@ -998,60 +998,59 @@ enable flop, both at SS.
      - Slack TT (ps)
      - Slack FF (ps)
    * - ``u_ingress_gate.u_icg``
-     - 73.3
-     - 307.2
-     - 560.7
-     - 667.9
-     - 725.5
+     - 75.9
+     - 314.9
+     - 569.5
+     - 674.9
+     - 730.9
    * - ``u_bank_gate.u_icg``
-     - 76.4
-     - 320.6
-     - 510.6
-     - 630.7
-     - 693.6
+     - 76.5
+     - 312.8
+     - 565.3
+     - 672.8
+     - 730.5
    * - ``u_mapper_gate.u_icg``
-     - 78.6
-     - 320.1
-     - 552.8
-     - 657.7
-     - 713.4
+     - 77.9
+     - 329.8
+     - 541.3
+     - 652.0
+     - 710.7
    * - ``g_lane_gate[0].u_lane_gate.u_icg``
-     - 121.0
-     - 306.2
-     - 620.5
-     - 707.4
-     - 755.8
+     - 112.9
+     - 313.2
+     - 581.6
+     - 689.0
+     - 746.1
    * - ``g_lane_gate[1].u_lane_gate.u_icg``
-     - 118.8
-     - 309.5
-     - 626.5
-     - 713.7
-     - 759.9
+     - 136.0
+     - 310.2
+     - 582.3
+     - 689.4
+     - 747.1
    * - ``g_lane_gate[2].u_lane_gate.u_icg``
-     - 165.7
-     - 313.0
-     - 595.7
-     - 697.9
-     - 752.5
+     - 163.1
+     - 327.9
+     - 590.3
+     - 695.6
+     - 752.2
    * - ``g_lane_gate[3].u_lane_gate.u_icg``
-     - 144.5
-     - 320.4
-     - 576.7
-     - 679.6
-     - 734.7
+     - 141.2
+     - 328.1
+     - 619.3
+     - 712.6
+     - 760.0
    * - ``u_bank_gate.u_icg_sram`` (SRAM twin)
-     - 137.3
-     - 320.6
-     - 581.7
-     - 680.8
-     - 731.2
+     - 135.8
+     - 312.8
+     - 632.3
+     - 722.6
+     - 767.0
 
 Every regional gate meets its enable with over 500 ps at every corner. Of the
-1,183 local gate copies, six miss at SS in run 10: the replay controller's
-``u_replay_ctrl.cell_3008`` by 23.8 ps, its enable about 880 ps of logic from
-the acknowledgement and lane valid flops, and five copies of lane 1's gate by
-up to 5.0 ps, whose enable comes from ``phy1_ready`` within its 500 ps input
-budget. TT and FF have none below zero (worst 111.6 and 203.1 ps).
+1,174 local gates and gate copies, none misses at any corner in run 11. The
+worst at SS is 1.4 ps, at a copy of the replay controller's
+``u_replay_ctrl.cell_2989`` whose enable comes from lane 2's output valid flop.
+TT and FF have their worst at copies of a lane 1 gate (144.5 and 218.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -1072,12 +1071,12 @@ budget. TT and FF have none below zero (worst 111.6 and 203.1 ps).
      - given in the trunk plan
    * - clk_core flops behind a regional or local gate
      - at least 85%
-     - 96.7% (13,479 of 13,945, built)
+     - 96.5% (13,463 of 13,945, built)
 
-The built design has 13,945 clk_core flops, of which 13,479 sit behind a
-regional or local gate. The 466 ungated flops are the sequence table and the
-replay controller, the counters and snapshot, and the synchronisers and gate
-enable flops. The SRAM clock pins are moved from the stock macro tree
+The built design has 13,945 clk_core flops, of which 13,463 sit behind a
+regional or local gate. The 482 ungated flops are the sequence table and the
+replay controller, the replay timer, the counters and snapshot, and the
+synchronisers and gate enable flops. The SRAM clock pins are moved from the stock macro tree
 onto the bank's own tree. The far SRAMs are about 175 um from the root, which is
 why the bank trunk runs on M6 and M7.
 
@@ -1216,8 +1215,8 @@ of 65 ps at SS and 56 ps at FF.
 Trunk plan against the built tree
 ---------------------------------
 
-``make trunk-compare`` compares the plan with the routed tree of run 10, the
-release run, on its extracted parasitics, in one session a corner; a short
+``make trunk-compare`` compares the plan with the routed tree of run 11, the
+release run of release 1.1 (commit 0af3834), on its extracted parasitics, in one session a corner; a short
 excerpt of its reports is kept with the run's record. A region's built latency
 is the mean mid arrival of its sinks.
 
@@ -1232,49 +1231,48 @@ is the mean mid arrival of its sinks.
      - Built FF (ps)
    * - ingress
      - 315
-     - 304.5
+     - 316.9
      - 210
-     - 209.1
+     - 219.9
    * - bank
      - 305
-     - 331.6
+     - 306.1
      - 210
-     - 232.3
+     - 208.2
    * - mapper
      - 320
-     - 322.3
+     - 325.8
      - 210
-     - 218.6
+     - 217.2
    * - lane 0
      - 335
-     - 322.4
+     - 311.9
      - 220
-     - 216.8
+     - 208.4
    * - lane 1
      - 315
-     - 314.5
+     - 320.4
      - 205
-     - 209.1
+     - 208.5
    * - lane 2
      - 320
-     - 333.3
+     - 327.2
      - 200
-     - 213.4
+     - 208.9
    * - lane 3
      - 315
-     - 323.7
+     - 319.8
      - 205
-     - 212.0
+     - 209.0
 
-The bank region is 26.6 ps late at SS, one over the 25 ps tolerance, and
-within it at FF (22.3 ps). Every regional gate and the SRAM twin were placed
-within 1.7 um of the plan. The stage buffer of the ungated local gates
-(``clk_ungated_gates_buffer``) was placed 85 um from its planned position
-(275.0, 41.7 against 194.8, 70.2), which is where most of the trunk wire's
-excess comes from.
+Every region is within the 25 ps tolerance at SS and FF, the largest
+difference being lane 0's, 23.1 ps early at SS. Every regional gate and the
+SRAM twin were placed within 1.5 um of the plan. The stage buffer of the
+ungated local gates (``clk_ungated_gates_buffer``) was placed 84.9 um from its
+planned position (275.0, 42.3 against 194.8, 70.2).
 
-The stage budget against the built stage delays, late arrival, mean over the
-sinks' paths through each stage. The comparison's own budget column holds run
+The stage budget against the built stage delays of run 10, late arrival, mean
+over the sinks' paths through each stage. The comparison's own budget column holds run
 8's measured stage delays at finer grain; the rows here join its stages to the
 budget's.
 

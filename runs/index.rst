@@ -5,7 +5,7 @@ Shaoxing-FLM run table
 Every run is of the whole block ``flm`` at full size, at ASAP7's slow corner in
 mode ``func`` with 5% OCV (10% on the SRAM), 30 ps setup uncertainty and ideal
 clocks, on placement parasitics, up to run 5. Runs 6 to 8 time the built tree, run 7's figures
-are the sign-off command's on the routed layout, and so are run 8's. Run 9's are the flow's own at global route, run 10's the sign-off command's again, and run 11's are the flow's own at global route until its record has its sign-off run. Figures that rest on the SRAM's typical-only
+are the sign-off command's on the routed layout, and so are run 8's. Run 9's are the flow's own at global route, and runs 10 and 11 the sign-off command's again. Figures that rest on the SRAM's typical-only
 view are estimates. Area is the standard cell area after the last stage, SRAMs excluded.
 
 .. list-table::
@@ -123,14 +123,14 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 60,722
      - ``10_release.rst``
    * - 11
-     - frozen, 495e67f (commit 0af3834)
-     - clean ``make signoff`` from a clean checkout; detailed route running when recorded
-     - +3.8 (global route; tree stage -1.1)
+     - frozen, 495e67f (release commit 0af3834)
+     - release run: one clean ``make signoff`` run to its end, routed, repaired by threshold swaps, signed off with SIGNOFF FAIL (a stale pending row)
+     - +0.06 (sign-off, SS; -138.2 before the repair stage)
      - 0
-     - +5.0 (global route); 499 delay cells at the tree stage
+     - -0.8 (FF, func), -3.2 (FF, shift); 499 delay cells at the tree stage
      - 0
-     - router at 14,647 markers after three passes when recorded
-     - 60,699
+     - 0 router markers after 10 passes; drc, lvs and routing checks pass
+     - 60,683
      - ``11_release.rst``
 
 Run 5's cell area is 15,508 um² with the SRAMs (53% of the core), 67,801 placed

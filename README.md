@@ -8,35 +8,20 @@ one, two or four 240-bit PHY lanes. It is built flat as the block `flm` on ASAP7
 
 ![routed layout of flm](runs/flm_routed.png)
 
-The routed layout of run 10, the release run (389.7 x 79.9 um, M2 to M7, supply grid and fillers hidden). The
-sixteen SRAMs stand in one row in eight pin-facing pairs, four each side of the shifter at the center; M6 (blue)
-carries most long horizontal wiring. `runs/flm_place.png` is the placement density of run 5.
+The routed layout of run 11, the release run of release 1.1 (389.7 x 79.9 um, M2 to M7, supply grid and fillers
+hidden). The sixteen SRAMs stand in one row in eight pin-facing pairs, four each side of the shifter at the center; M6
+(blue) carries most long horizontal wiring. `runs/flm_place.png` is the placement density of run 5.
 
-**Release 1.0 is commit c781f58, and it is not signed off.** Run 10 is its release run (record
-`runs/10_release.rst`): `make signoff` started in a clean checkout of a3204a7 with an empty `build/`; the repair
-stage failed there and was rewritten while the routed database stood, each fix was pulled into that checkout and
-`make signoff` started again, so the stages up to detailed route are those of a clean run of c781f58, but no single
-clean run of c781f58 has been made. Its whole `signoff run` ends in SIGNOFF FAIL: 23 checks pass; slack and
-electrical fail on items that the pending list names, and ir and clocks fail only on pending rows that still named
-run 8's misses, under which nothing fails any more (those rows are now removed). The same database judged again with the corrected pending list (commit 8c88d8c) gives SIGNOFF OPEN: 26 passed, slack and electrical open. Every figure below
-comes from run 10 unless its row says otherwise.
-
-Later commits change the flow, and none of them is in a routed run yet: the tree stage repairs the scan enable nets of
-the local gate copies (954c0f1); the shift hold session times the registers behind clock gates and balances the
-clk_cfg tree in `shift` (c02e33d); the trunk comparison classes a cloned stage buffer (124dfc2); synthesis leaves the
-replay timer ungated (e5fae99); global route repairs setup with a 20 ps margin (0af3834); and the tree stage holds the
-ungated stage buffers at their planned place (b8f5174, tried at the tree stage only). Run 11 is a clean
-`make signoff` of 0af3834, meant as the release run of release 1.1; its detailed route was still running when this
-was written, and its record `runs/11_release.rst` gives its figures up to global route. What passes: drc, lvs and the routing check on a router that cleared every marker,
-the static IR drop at 1.30% on VDD and 1.20% on VSS against 2% (the grid derived in the specification, which
-predicted 1.31% and 1.20%), the chain shift through all sixteen chains on the routed netlist, SRAM input hold at
-FF, every regional gate enable at every corner, the gated share and the SLVT share, and every function check.
-What fails, each with its cause in the closing list: clk_core insertion at SS (384 ps against 350) and skew at
-every corner (98, 88 and 85 ps against 80); setup at SS by 23.8 ps on nine endpoints, the enables of the replay
-controller's local gate and of lane 1's local gates; hold at FF by 8.6 ps on 42 scan links; hold in `shift` by
-117 ps (the counter snapshot into the register read data, across the two trees); and 1,737 pins over the slew
-limit, the scan enable pins of the local clock gate copies, which the clock tree stage joins to the scan enable
-nets after placement has buffered them. Each miss stands in `signoff/pending` with its figure.
+**Release 1.1 is commit 0af3834, and it is not signed off.** Run 11 is its release run (record
+`runs/11_release.rst`): one `make signoff` in a clean checkout of 0af3834 with an empty `build/`, run to its end
+without a change. Its detailed route cleared every marker in ten passes. Its whole `signoff run` ends in SIGNOFF FAIL: 25 checks pass,
+electrical is open on its pending row, and slack fails only because its pending row for setup at SS names a miss
+that run 11 no longer has (setup is met, +0.06 ps); that row is removed since, and with it the run would be SIGNOFF
+OPEN. What is still missed: hold at FF by 0.8 ps on one input path in `func` and by 3.2 ps on 14 endpoints in
+`shift`, 352 pins over the slew limit at SS (worst 577 ps), and clk_core insertion (389.6 ps against 350) and skew
+(87.6 ps against 80) at SS; TT and FF meet both. Release 1.0 (commit c781f58, run 10) is superseded. Figures below come from run 11 where the row says so and
+from run 10 otherwise. Commit b8f5174, after 0af3834, holds the tree's ungated stage buffers in place and is tried
+at the tree stage only; later commits change only documents and the pending list.
 
 ## Targets
 
@@ -47,26 +32,26 @@ nets after placement has buffered them. Each miss stands in `signoff/pending` wi
 | Same at x1 | at most 25.6 | 21.42 | bench `+test=rate_x1` |
 | NAK to first replayed symbol, NAK at a flit boundary | at most 12 cycles | 8 (each width) | bench `+test=nak` |
 | NAK to first replayed symbol, worst phase | none (contention) | 29 (x1) | bench `+test=nak` |
-| Setup at SS with OCV | no negative slack at sign-off | -23.8 ps, 9 endpoints (local gate enables of the replay controller and lane 1); run 8: -179 ps | sign-off, open |
-| Hold at SS, TT and FF | no negative slack | func: met, met, -8.6 ps (42 scan links); shift: -116.8, -79.7, -59.7 ps (counter snapshot into cfg_rdata) | sign-off, open |
-| Electrical (slew, capacitance) | within Liberty and 320 ps | 1,737 pins over at SS, worst 5.16 ns on a local clock gate copy's SE pin | sign-off, open |
-| clk_core insertion, port to every flop and SRAM clock pin | at most 350 ps | 384.3 ps SS, 311.4 ps TT, 276.0 ps FF (run 8: 404, -, 280) | `make clock-targets-final`, missed at SS |
-| clk_core skew | at most 80 ps | 98.1 ps SS, 88.3 ps TT, 85.0 ps FF (run 8: 117, 96, 88); 65.6 and 60.1 ps at the tree stage | `make clock-targets-final`, missed |
-| Each region's latency against the trunk plan | within 25 ps | -12.6 to +26.6 ps at SS (bank +26.6), -3.2 to +22.6 ps at FF | `make clock-targets-final`, bank missed at SS |
-| Regional gate enables meet setup in `func` | all | all met at SS, TT and FF (worst 510.6 ps); local gates: 6 below zero at SS, worst -23.8 ps | `make clock-targets-final` |
-| clk_core flops behind a regional or local gate | at least 85% | 96.7% (13,479 of 13,945), 1,186 gates | `make clock-targets-final` |
-| SLVT share of instances | at most 32% | 2.3% (1,669 cells, the clock path and timing repair) | `make clock-targets-final` |
-| Clock pin slew at TT, port registers within 50 ps of their mean | 60 ps, 50 ps | 52.8 ps worst clock pin slew; every port register within 50 ps (run 8: 64.1 ps, 80.2 ps) | sign-off `clocks`, met |
-| SRAM input hold at FF | no negative slack | +7.0 ps, 0 of 1,280 pins below 0 (extracted) | `make sram-hold-final` |
-| Global route overflow | none before detailed routing | 0 (M2 54%, M3 42%, M4 50%, M5 19%, M6 44%, M7 3.5%) | run 10 (as run 9) |
-| Static IR drop per rail, 2.5 mW a SRAM | at most 2% | 1.30% VDD (9.1 mV), 1.20% VSS (8.4 mV); run 8: 2.30%, 2.42% | sign-off |
+| Setup at SS with OCV | no negative slack at sign-off | met (run 10: -23.8 ps on 9 gate enables; run 8: -179 ps) | sign-off, run 11 |
+| Hold at SS, TT and FF | no negative slack | func: met, met, -0.8 ps (1 input path); shift: met, met, -3.2 ps (14 endpoints) (run 10: -8.6 ps in func, -116.8 ps in shift at SS) | sign-off, run 11, open |
+| Electrical (slew, capacitance) | within Liberty and 320 ps | 352 pins over at SS (62 at TT, 58 at FF), worst 577 ps (run 10: 1,737, worst 5.16 ns) | sign-off, run 11, open |
+| clk_core insertion, port to every flop and SRAM clock pin | at most 350 ps | 389.6 ps SS, 305.8 ps TT, 262.4 ps FF (run 10: 384.3, 311.4, 276.0) | `make clock-targets-final`, run 11, missed at SS |
+| clk_core skew | at most 80 ps | 87.6 ps SS, 71.0 ps TT, 61.3 ps FF (run 10: 98.1, 88.3, 85.0); 84.9 ps at SS at the tree stage | `make clock-targets-final`, run 11, missed at SS |
+| Each region's latency against the trunk plan | within 25 ps | -23.1 to +5.8 ps at SS, -11.6 to +9.9 ps at FF (run 10: bank +26.6 at SS) | `make clock-targets-final`, run 11, met |
+| Regional gate enables meet setup in `func` | all | all met at SS, TT and FF (worst 541.3 ps); local gates: none below zero, worst +1.4 ps at SS (run 10: 6 below zero) | `make clock-targets-final`, run 11 |
+| clk_core flops behind a regional or local gate | at least 85% | 96.5% (13,463 of 13,945), 1,179 gates | `make clock-targets-final`, run 11 |
+| SLVT share of instances | at most 32% | 2.1% (1,562 cells, the clock path and timing repair) | `make clock-targets-final`, run 11 |
+| Clock pin slew at TT, port registers within 50 ps of their mean | 60 ps, 50 ps | 52.8 ps worst clock pin slew; every port register within 50 ps (run 8: 64.1 ps, 80.2 ps) | sign-off `clocks`, run 10; run 11 passes the same check |
+| SRAM input hold at FF | no negative slack | +0.3 ps, none below 0 (extracted; run 10: +7.0 ps) | `make sram-hold-final`, run 11 |
+| Global route overflow | none before detailed routing | 0 (M2 54%, M3 42%, M4 50%, M5 20%, M6 45%, M7 3.3%) | run 11 |
+| Static IR drop per rail, 2.5 mW a SRAM | at most 2% | 1.30% (9.1 mV), the sign-off figure; run 10: 1.30% VDD, 1.20% VSS; run 8: 2.30%, 2.42% | sign-off, run 11 |
 | Starting utilization | 52% | 52.6% at the floorplan | run 10 |
 | Die area goal | at most 31,142 um2 | 31,141.9 um2 (389.664 x 79.920 um) | sign-off `goals` |
 | Outline | about 5:1 | 389.7 x 79.9 um (4.88) | run 10 |
-| Cell count | about 61,000 synthesised, about 68,800 placed before the tree | 60,706 synthesised, 73,944 placed and routed (utilization 57.7%, cell area 12,196 um2) | sign-off `size`, run 10 |
+| Cell count | about 61,000 synthesised, about 68,800 placed before the tree | 60,683 synthesised, 74,015 placed and routed (utilization 57.8%, cell area 12,221 um2) | sign-off `size`, run 11 |
 | Signal layers | M1 to M7 | M2 to M7 for signals, trunk nets on M6 and M7, M8 and M9 for supplies only | run 10 |
 | Scan chains | 16, chain 0 clk_cfg only | 59 + 15 chains of 929 or 930, all shift through on the routed netlist | `make chain-shift-final` |
-| Detailed routing | no marker | 0 after 13 passes (2 h 18 min on ten threads) | run 10 |
+| Detailed routing | no marker | 0 after 10 passes (2 h 35 min on ten threads; run 10: 13 passes, 2 h 18 min) | run 11 |
 | Routing, drc and lvs checks | pass | pass (drc deck on 63 of 312 windows) | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 more in control logic | 100% and 100% | `signoff run --only mutants` |
 | RTL lines and branches covered by the bench | 90% each | 100% and 99.3% (266 of 268) | `signoff run --only coverage` |
@@ -136,48 +121,33 @@ shift through on the routed netlist, a clock tree in which every clk_core sink s
 the root, the four-state reset run (in CI), a buffer at every port, SRAM input hold at FF, the supply grid derived
 in the specification and met at sign-off (1.30% and 1.20% against 2%), global routing with no overflow, detailed
 routing with no marker, a GDS that passes drc, lvs and the routing check, a repair stage on the routed database
-that keeps every routed wire, the hand-off views (`make views`) with their check, and the release run from a clean
-checkout (run 10). `runs/signoff.csv` holds that run's main figures, written by `signoff run --record`.
+that keeps every routed wire, the hand-off views (`make views`) with their check (every corner within its tolerance in run 11), setup at SS at sign-off, every
+region within 25 ps of the trunk plan and every clock gate enable met at every corner (run 11), hold in `shift` at
+SS and TT, and the release run from a clean checkout run to its end without a change (run 11). `runs/signoff.csv`
+holds that run's main figures, written by `signoff run --record`.
 
-Open, each with its figure from run 10 and its cause:
+Open, each with its figure from run 11 (release 1.1) and its cause:
 
-* Setup at SS, -23.8 ps on 9 endpoints: the enable of the replay controller's local gate `u_replay_ctrl.cell_3008`,
-  which gates the replay timer and is about 880 ps of logic from the acknowledgement flops, and the enables of lane
-  1's local gates, which come from `phy1_ready` (input budget 500 ps). The repair stage swaps threshold flavours only.
-  Synthesis now leaves the replay timer ungated, so that its enable becomes a D-input mux that gains the gate's clock
-  lead and setup time (about 110 ps), and global route repairs setup with a 20 ps margin for the 90.7 ps that run 10
-  lost from global route to extraction. At run 11's tree stage no gate enable is below zero.
-* Hold at FF in `func`, -8.6 ps on 42 scan links between flops of different regions; the repair stage's RVT
-  launch flops took it from -13.6 ps. Buffers need a route of their own, which the repair stage cannot do yet: its
-  first form, which inserted 58 hold buffers and routed them, drove the router to about three million markers (run
-  10 record). Two larger hold margins were tried in run 11's stopped starts: 20 ps at global route did not finish in
-  50 minutes, and 20 ps at the tree stage gave up at 113 delay cells with hold below zero (run 11 record).
-* Hold in `shift`, -116.8 ps at SS: the counter snapshot flops (clk_core tree) into `u_regs.cfg_rdata` (clk_cfg
-  tree). Cause found: the flow's shift session held scan_en at the port, and an ICG whose SE is held at 1 passes no
-  clock edge in OpenSTA, so the registers behind every gate went untimed there while sign-off times them; and the
-  clk_cfg root's delay buffers, chosen on func timing, put the clk_cfg registers 128 ps after clk_core's in `shift`.
-  The session now holds scan_en at the scan flops' SE pins and chooses those buffers on shift timing (c02e33d); in
-  run 11 it found -59.7 ps at the tree stage and mended it with 57 delay cells.
-* Slew, 1,737 pins over 320 ps, worst 5.16 ns: the scan enable pins of the 1,183 local clock gate copies, which the
-  clock tree stage joined unbuffered to the scan enable nets that placement had buffered. The tree stage now buffers
-  those nets with the case lifted (954c0f1). In run 11 no local gate copy's pin is over at global route, but 75
-  pins are: 50 scan flops' SE pins at up to 353 ps and the inverted test_mode net into the clk_cfg mux at 410 ps,
-  nets that case analysis holds during global route's repair, which therefore leaves them alone.
-* clk_core insertion at SS, 384 ps against 350 (tree stage 371 ps), and skew 98, 88 and 85 ps against 80 (tree
-  stage 65.6 and 60.1 ps); the bank region is 26.6 ps late at SS. Run 10's tree and routed tree, compared sink by
-  sink, drift apart by 12 ps (one standard deviation) with the mean unchanged; 80% of that lies in the wires of
-  non-leaf clock nets, the root net alone 37%, because the tree builder had moved the ungated stage buffers 85 um
-  and cloned one to the west edge. Holding them in place (b8f5174) took run 11's tree stage from 390.3 to 369.4 ps
-  of insertion and from 84.9 to 83.8 ps of skew; run 11 itself has 84.9 ps of skew at its tree stage. Padding on
-  a global route's estimate, which followed the routed arrivals within 7.4 ps, is not tried. Three tries at
-  insertion are recorded before this one (run 8's tree, run 9's structure, a BUFx24 tree).
-* The SS Liberty model differs from flat timing by 32.2 ps on the hold of `scan_in[0]`, over the check's 30 ps
-  (`make views-check`); TT and FF agree within 31.8 and 23.9 ps. The model carries no OCV derate.
-* Hold delay cells: 5,799 at run 10's tree stage (run 8: 11,017), above the fifth asked for; 499 at run 11's tree
-  stage, with the scan enable repair.
-* The trunk comparison (`make trunk-compare`) classed 10 sinks of run 10 under no stage, those of the tree builder's
-  clone of a stage buffer, and failed; it now classes the clone as its stage and passes on run 10's database (124dfc2).
-  Its budget column holds run 8's measured stage delays.
+* Hold at FF, -0.8 ps on one endpoint in `func` and -3.2 ps on 14 in `shift`, worst the input `tl1_data[401]` into
+  `u_ingress1.head_data[401]`. The repair stage after detailed routing swaps threshold flavours only (11 launch flops
+  to RVT took func hold from -12.1 to -2.9 ps on its own extraction) and cannot add a delay cell on a routed
+  database: its first form, which inserted 58 hold buffers and routed them, drove the router to about three million
+  markers (run 10 record). Two larger hold margins were tried in run 11's stopped starts: 20 ps at global route did
+  not finish in 50 minutes, and 20 ps at the tree stage gave up at 113 delay cells with hold below zero.
+* Slew, 352 pins over 320 ps at SS, worst 577 ps (run 10: 1,737 pins, worst 5.16 ns on local gate copies' SE pins,
+  fixed by 954c0f1). 85 of them are SE pins on scan_en nets, which case analysis holds during the repair at global
+  route and after, so nothing after placement and the tree stage buffers them; the inverted test_mode net into the
+  clk_cfg mux is the same case.
+* clk_core insertion at SS, 389.6 ps against 350 (TT 305.8, FF 262.4), and skew at SS, 87.6 ps against 80 (TT 71.0,
+  FF 61.3). Run 10's tree and routed tree, compared sink by sink, drift apart by 12 ps (one standard deviation),
+  80% of it in the wires of non-leaf clock nets, the root net alone 37%, because the tree builder moves and clones
+  the ungated stage buffers. Holding them in place (b8f5174) took run 11's tree stage from 390.3 to 369.4 ps of
+  insertion and from 84.9 to 83.8 ps of skew; no routed run has it. Padding on a global route's estimate, which
+  followed the routed arrivals within 7.4 ps, is not tried. Three tries at insertion were recorded before (run 8's
+  tree, run 9's structure, a BUFx24 tree).
+* Setup before the repair stage: -138.2 ps at SS on 424 endpoints of the routed design, against +3.8 ps at global
+  route with a 20 ps margin there; 108 threshold swaps met it (+0.05 ps), so the margin did not carry through
+  detailed routing and the repair stage carries the whole closure.
 * The clock-root tracing of `flow/scan_reorder.tcl` repeats that of `flow/scan_stitch.tcl`, and `flow/cts.tcl`
   computes a group's centroid in three places; both are left for the next change to those stages.
 * The 2D fold of the shifter window (design review R9) is not built; the layout routes without it.
