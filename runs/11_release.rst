@@ -118,7 +118,10 @@ Sign-off
 
 Slack fails only on its pending row for setup at SS, under which nothing
 fails any more: setup is met at every corner (+0.06 ps at SS). The row is
-removed since; the other misses are on their pending rows::
+removed since. ``signoff run --only slack,electrical`` on the same database
+with the corrected list then gives slack OPEN and electrical OPEN (SIGNOFF
+PARTIAL, since the other checks were not run again). The other misses are on
+their pending rows::
 
    hold/func/FF    -0.8 ps, 1 of 30,465 endpoints, tl1_data[401] to u_ingress1.head_data[401]/D
    hold/shift/FF   -3.2 ps, 14 of 30,472 endpoints, same worst path; SS and TT met
