@@ -152,8 +152,8 @@ were revised for run 9 and reviewed again against the requirements alone.
        tree's latest flop is at 372 ps. The budget adds mean stage delays,
        so a six-level path is nearer 383 ps.
      - high
-     - None yet. The miss stands in the pending list with its figure (run 10,
-       routed: 384.3 ps at SS). Removing a level above the local gates of the
+     - None yet. The miss stands in the pending list with its figure (run 11,
+       routed: 389.6 ps at SS). Removing a level above the local gates of the
        full-width regions is the next step.
      - ``make clock-targets-final``, ``make trunk-compare``
    * - T2

@@ -133,8 +133,7 @@ clock pin to every flop and SRAM clock pin.
    :header-rows: 1
    :widths: 52 12 12 12 12
 
-   * - Run 11, routed database with extracted parasitics (mean arrivals at
-       port registers: run 10)
+   * - Run 11, routed database with extracted parasitics
      - SS
      - TT
      - FF
@@ -155,25 +154,27 @@ clock pin to every flop and SRAM clock pin.
      - 61
      - 80
    * - clk_core mean arrival at its port registers (ps)
-     - 320
-     - 252
-     - 218
+     - 319
+     - 251
+     - 215
      -
    * - clk_cfg mean arrival at its port registers (ps)
-     - 303
-     - 228
-     - 185
+     - 182
+     - 139
+     - 116
      -
    * - scan_clk mean arrival at the port registers in ``shift`` (ps)
-     - 367
-     - 283
-     - 238
+     - 363
+     - 278
+     - 233
      -
 
 The insertion and skew rows come from the project's clock target check, and
-the mean arrivals from the sign-off command's clock check, which in run 10
-also found every clk_core port register within 50 ps of their mean and the
-worst clock pin slew at 52.8 ps against 60. The insertion and the skew at SS
+the mean arrivals from the sign-off command's clock check, which also finds
+every clk_core port register within 50 ps of their mean (41.4 ps at SS) and
+the worst clock pin slew at 49.1 ps against 60 at TT. The clk_cfg tree is
+121 ps earlier at SS than in run 10, since its root delay buffers are now
+chosen on shift timing (two) rather than on func timing (seven). The insertion and the skew at SS
 miss their limits in run 11, and both are met at TT and FF. In ``shift`` the
 clk_cfg tree is delayed at its root to within 30 ps of clk_core's mean, so
 every chain shifts on one balanced scan_clk.
@@ -452,11 +453,11 @@ pins to every cell and SRAM is held to the specification's 2% a rail (14 mV),
 with 2.5 mW assumed for each SRAM, and the block's own share is 10 mV
 (Shaoxing-FLM specification, section Power grid). The drop from the bumps to
 these pins is the chip's and adds on top of it, so the chip budget must allow
-for both. Run 10's sign-off run measured 1.30% (9.1 mV) on VDD and 1.20%
+for both. Run 11's sign-off run measured 1.30% (9.1 mV) on VDD and 1.20%
 (8.4 mV) on VSS, inside the block's share; the specification's derivation
 predicted 1.31% and 1.20%.
 
-The workload power is that of sign-off on run 10, at TT in ``func`` with the
+The workload power is that of sign-off on run 11, at TT in ``func`` with the
 activity of the testbench's workload run (x4, both ingress ports always valid,
 every ready high).
 
@@ -464,18 +465,18 @@ every ready high).
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Load, run 10
+   * - Load, run 11
      - Power
      - Current a rail
    * - SRAMs, 16 (from Liberty and 2.5 mW assumed each)
-     - 124.4 mW
+     - 124.5 mW
      - 178 mA
-   * - Standard cells (clock network 11.1 mW, leakage 2.2 mW)
-     - 66.3 mW
-     - 95 mA
+   * - Standard cells (clock network 10.9 mW, leakage 2.2 mW)
+     - 66.1 mW
+     - 94 mA
    * - Block
-     - 190.8 mW
-     - 273 mA
+     - 190.6 mW
+     - 272 mA
 
 The SRAM figures, and the block total that holds them, are estimates, because
 the SRAM has a typical-only view and its power is what that view and the
@@ -534,7 +535,7 @@ stream-out with the chip's layout and the SRAM layout.
 ``make views-check`` loads each corner's views as an integrator would, in one
 OpenSTA session a corner (the Liberty model under a one-instance wrapper with
 the stand-alone constraints), and compares the model's port slack with the
-routed block's flat timing on the same ports. Run 10, model slack minus flat
+routed block's flat timing on the same ports. Run 11, model slack minus flat
 slack (ps), a selection of the port groups:
 
 .. list-table::
@@ -546,46 +547,47 @@ slack (ps), a selection of the port groups:
      - TT
      - FF
    * - Transaction inputs, setup
-     - 36.0
-     - 26.0
-     - 18.8
+     - 36.9
+     - 26.6
+     - 20.9
    * - Transaction inputs, hold
-     - 21.1
-     - 15.7
-     - 13.8
+     - 20.7
+     - 17.6
+     - 15.8
    * - PHY outputs, setup
      - 5.1
-     - 3.0
+     - 3.1
      - 2.3
    * - PHY ready, setup
-     - 30.1
-     - 22.7
-     - 18.3
+     - 29.5
+     - 21.8
+     - 17.3
    * - Receive link inputs, setup
-     - 32.8
-     - 23.5
-     - 18.5
+     - 33.8
+     - 24.3
+     - 19.7
    * - Register port inputs, setup
-     - 45.8
-     - 31.8
-     - 23.9
+     - 23.4
+     - 16.7
+     - 12.8
    * - Scan chain 0 input, hold
-     - 32.2
-     - 25.5
-     - 21.1
-   * - Largest, any port group
-     - 45.8
-     - 31.8
      - 23.9
+     - 18.9
+     - 15.8
+   * - Largest, any port group
+     - 36.9
+     - 26.6
+     - 20.9
 
 The model is always the more optimistic, because it carries no OCV derate
 (5% on cell and wire delays in the block's constraints), so the difference
 grows with the path's length and with the slower corner. The check allows 60
-ps on setup and 30 ps on hold: the hold of ``scan_in[0]`` at SS (32.2 ps)
-is over it and fails the check, and every other group passes. Outputs agree
-within 6 ps. The reset pins have no arcs in the model. In flat timing at SS,
-``phy_ready`` setup has -19.4 ps of slack, which is the enable of lane 1's local
-clock gate.
+ps on setup and 30 ps on hold, and every group passes at every corner (run 10
+failed on the hold of ``scan_in[0]`` at SS, 32.2 ps). Outputs agree within
+6 ps. The reset pins have no arcs in the model. In flat timing at FF, the
+transaction inputs' hold has -0.8 ps of slack, the block's one remaining
+hold miss in ``func``, which the model reads as +15.0 ps: a chip that times
+the block by its model must keep that margin on the ``tl1_data`` inputs.
 
 
 Not checked
@@ -607,6 +609,6 @@ Not checked
 * Clock crossings beyond their structure. The crossing check does not search
   ``shift``, and pulse widths and data stability are left to the testbench.
 * Glitch power, since the activity comes from a simulation without cell delays.
-* DRC outside the deck's sample. In run 10 the deck ran on 63 of the die's
-  312 windows, and 84,198 markers in 17 rules that stock blocks also break
+* DRC outside the deck's sample. In run 11 the deck ran on 63 of the die's
+  312 windows, and 83,727 markers in 15 rules that stock blocks also break
   were not judged.

@@ -930,8 +930,9 @@ Limits of the derivation
 ------------------------
 
 The figures rest on run 8's placement, activity and typical-only SRAM view.
-Run 10, the release run, built this grid and routed through it: its sign-off
-run measured 1.30% (9.13 mV) on VDD and 1.20% (8.38 mV) on VSS, against the
+Runs 10 and 11, the release runs of releases 1.0 and 1.1, built this grid and
+routed through it: run 11's sign-off run measured 1.30% (9.12 mV) on VDD and
+1.20% (8.38 mV) on VSS (run 10 the same within 0.01 mV), against the
 1.31% and 1.20% derived here, and its DRC deck, which ran on 63 of the die's
 312 windows, found no marker in the new V5 and V6 arrays among the rules it
 judges. Sign-off holds every M9 pin at the supply along its whole length.
@@ -1271,7 +1272,7 @@ SRAM twin were placed within 1.5 um of the plan. The stage buffer of the
 ungated local gates (``clk_ungated_gates_buffer``) was placed 84.9 um from its
 planned position (275.0, 42.3 against 194.8, 70.2).
 
-The stage budget against the built stage delays of run 10, late arrival, mean
+The stage budget against the built stage delays of run 11, late arrival, mean
 over the sinks' paths through each stage. The comparison's own budget column holds run
 8's measured stage delays at finer grain; the rows here join its stages to the
 budget's.
@@ -1292,49 +1293,51 @@ budget's.
      - 14.7
    * - Clock mux
      - 29.2
-     - 23.2
+     - 23.1
      - 17.5
      - 14.0
    * - Root buffer and trunk wire
      - 31.0
-     - 44.9 (28.5 and 16.4)
+     - 44.5 (28.8 and 15.7)
      - 20.8
-     - 32.5 (16.9 and 15.6)
+     - 32.2 (17.2 and 15.0)
    * - Regional gate, ungated stage buffer
      - 26.1
-     - 30.5, 23.4
+     - 29.9, 18.9
      - 14.5
-     - 17.1, 14.7
+     - 16.8, 12.0
    * - Levels above the local gates
      - 162.0
-     - 157.8 (one to four)
+     - 144.7 (two to four)
      - 112.0
-     - 112.5
+     - 100.4
    * - Local gate copy with its flops
      - 55
-     - 51.3 (47.5 and 3.8)
+     - 50.3 (47.5 and 2.8)
      - 38
-     - 36.4 (33.0 and 3.4)
+     - 35.5 (33.0 and 2.5)
    * - Balancing buffers, where placed
      - 40
-     - 60.7
+     - 59.5
      - 25
-     - 37.3
+     - 38.2
    * - Total, latest path
      - 368
-     - 384.3
+     - 389.6
      - 243
-     - 276.0
+     - 262.4
 
-The built tree is over budget in the trunk wire (16.4 ps against 4.9 at SS)
-and in the balancing buffers, and its latest sink, at 384.3 ps, misses the
-350 ps target at SS by 34 ps. The levels above the local gates came out as
-planned. The ungated flops reach their local buffers through four tree levels
-(110.1 ps at SS) rather than the regional levels, and arrive at 289.8 ps on
-average at SS, before every region (304.5 to 333.3 ps). The skew of 98.1 ps at
-SS runs from an ingress flop (``u_crc.partial[135]``, 257.6 ps) to a mapper
-flop (``u_shifter.offset_below_q[12]``, 355.7 ps): the full-width regions
-alone spread over 75 ps (ingress) and 70 ps (mapper).
+The built tree is over budget in the trunk wire (15.7 ps against 4.9 at SS)
+and in the balancing buffers, and its latest sink, at 389.6 ps, misses the
+350 ps target at SS by 40 ps; at FF, 262.4 ps is 19 ps over the budget and
+within the target. The levels above the
+local gates came out 17 ps under plan. The ungated flops reach their local
+buffers through five tree levels (145.7 ps at SS) rather than the regional
+levels, and arrive at 315.2 ps on average at SS, inside the regions' range
+(306.1 to 327.2 ps). The skew of 87.6 ps at SS runs from a bank flop
+(``u_bank.column_rd_addr[18]``, 272.6 ps) to a mapper flop
+(``u_mapper.second_q[493]``, 360.2 ps): the full-width regions alone spread
+over 67 ps (bank), 50 ps (ingress) and 70 ps (mapper).
 
 RTL freeze
 ==========

@@ -16,8 +16,8 @@ changes:
   the port. A clock gate whose SE is held at 1 passes no clock edge in
   OpenSTA, so the registers behind every gate were untimed in that session,
   while sign-off times them. On run 10's final database the session's new
-  setting reports sign-off's -116.8 ps on ``u_regs.cfg_rdata[20]`` and the
-  same total, against a met session before;
+  setting reports -116.8 ps on ``u_regs.cfg_rdata[20]``, sign-off's figure,
+  where the old setting timed no path into those registers;
 * the clk_cfg root's delay buffers are chosen in that session, on shift
   timing, instead of at the tree stage on func timing: run 10's seven
   buffers put the clk_cfg registers 128 ps after the clk_core registers in
@@ -49,8 +49,9 @@ were set:
   against +8.7 ps with 10 ps.
 
 Both margins are back to run 10's values (10 ps at the tree stage, 5 ps at
-global route); run 10's figures for what hold loses after global route are
-in the closing list.
+global route). In run 10, hold at FF fell from +2.8 ps at global route to
+-13.6 ps on the extracted routed design, which is what the larger margins
+were meant to cover.
 
 Tree stage and global route
 ===========================
@@ -59,9 +60,9 @@ The tree stage built 1,174 local gates and copies of regional gates from 62
 synthesised local gates (run 10: 1,183 from 63), padded the tree with 73
 delay buffers in four rounds, and repaired hold with 499 delay cells (run 10:
 5,799; run 8: 11,017), under the fifth of run 8's count that was asked for.
-The drop follows from the scan enable repair: each local gate copy's SE pin
-now hangs on a buffered scan_en net instead of one of six nets with up to 242
-loads. On placement parasitics at the tree stage setup was -1.1 ps and hold
+The count fell with the scan enable repair, which hangs each local gate
+copy's SE pin on a buffered scan_en net instead of one of six nets with up
+to 242 loads; why the repair has that effect on hold was not analysed. On placement parasitics at the tree stage setup was -1.1 ps and hold
 +8.7 ps. The shift session put two delay buffers at the clk_cfg root, which
 brought the clk_cfg registers' mean arrival in shift to 385.1 ps against
 clk_core's 390.4 ps, and mended hold in shift from -59.7 ps with 57 delay

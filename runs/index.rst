@@ -1,6 +1,6 @@
-=====================
+======================
 Shaoxing-FLM run table
-=====================
+======================
 
 Every run is of the whole block ``flm`` at full size, at ASAP7's slow corner in
 mode ``func`` with 5% OCV (10% on the SRAM), 30 ps setup uncertainty and ideal
@@ -132,6 +132,10 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 0 router markers after 10 passes; drc, lvs and routing checks pass
      - 60,683
      - ``11_release.rst``
+
+Before run 11, two clean starts of its flow were stopped at global route, one
+with a 20 ps hold margin at global route and one with 20 ps at the tree stage;
+the run 11 record gives both, with why the margins went back to 5 and 10 ps.
 
 Run 5's cell area is 15,508 um² with the SRAMs (53% of the core), 67,801 placed
 instances with buffers and taps, and 13 SLVT cells (0.02%).

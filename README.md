@@ -19,8 +19,8 @@ electrical is open on its pending row, and slack fails only because its pending 
 that run 11 no longer has (setup is met, +0.06 ps); that row is removed since, and with it the run would be SIGNOFF
 OPEN. What is still missed: hold at FF by 0.8 ps on one input path in `func` and by 3.2 ps on 14 endpoints in
 `shift`, 352 pins over the slew limit at SS (worst 577 ps), and clk_core insertion (389.6 ps against 350) and skew
-(87.6 ps against 80) at SS; TT and FF meet both. Release 1.0 (commit c781f58, run 10) is superseded. Figures below come from run 11 where the row says so and
-from run 10 otherwise. Commit b8f5174, after 0af3834, holds the tree's ungated stage buffers in place and is tried
+(87.6 ps against 80) at SS; TT and FF meet both. Release 1.0 (commit c781f58, run 10) is superseded.
+Figures below come from run 11 where the row says so and from run 10 otherwise. Commit b8f5174, after 0af3834, holds the tree's ungated stage buffers in place and is tried
 at the tree stage only; later commits change only documents and the pending list.
 
 ## Targets
@@ -41,7 +41,7 @@ at the tree stage only; later commits change only documents and the pending list
 | Regional gate enables meet setup in `func` | all | all met at SS, TT and FF (worst 541.3 ps); local gates: none below zero, worst +1.4 ps at SS (run 10: 6 below zero) | `make clock-targets-final`, run 11 |
 | clk_core flops behind a regional or local gate | at least 85% | 96.5% (13,463 of 13,945), 1,179 gates | `make clock-targets-final`, run 11 |
 | SLVT share of instances | at most 32% | 2.1% (1,562 cells, the clock path and timing repair) | `make clock-targets-final`, run 11 |
-| Clock pin slew at TT, port registers within 50 ps of their mean | 60 ps, 50 ps | 52.8 ps worst clock pin slew; every port register within 50 ps (run 8: 64.1 ps, 80.2 ps) | sign-off `clocks`, run 10; run 11 passes the same check |
+| Clock pin slew at TT, port registers within 50 ps of their mean | 60 ps, 50 ps | 49.1 ps worst clock pin slew; every port register within 50 ps, clk_core within 41.4 ps at SS (run 10: 52.8 ps; run 8: 64.1 ps, 80.2 ps) | sign-off `clocks`, run 11, met |
 | SRAM input hold at FF | no negative slack | +0.3 ps, none below 0 (extracted; run 10: +7.0 ps) | `make sram-hold-final`, run 11 |
 | Global route overflow | none before detailed routing | 0 (M2 54%, M3 42%, M4 50%, M5 20%, M6 45%, M7 3.3%) | run 11 |
 | Static IR drop per rail, 2.5 mW a SRAM | at most 2% | 1.30% (9.1 mV), the sign-off figure; run 10: 1.30% VDD, 1.20% VSS; run 8: 2.30%, 2.42% | sign-off, run 11 |
