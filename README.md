@@ -21,7 +21,8 @@ OPEN. What is still missed: hold at FF by 0.8 ps on one input path in `func` and
 `shift`, 352 pins over the slew limit at SS (worst 577 ps), and clk_core insertion (389.6 ps against 350) and skew
 (87.6 ps against 80) at SS; TT and FF meet both. Release 1.0 (commit c781f58, run 10) is superseded.
 Figures below come from run 11 where the row says so and from run 10 otherwise. Commit b8f5174, after 0af3834, holds the tree's ungated stage buffers in place and is tried
-at the tree stage only; later commits change only documents and the pending list.
+at the tree stage only; later commits, from 0044810 on, change only documents and the pending list, and carry
+run 11's figures.
 
 ## Targets
 
