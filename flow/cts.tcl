@@ -199,13 +199,9 @@ global_connect
 puts "local gates: [llength $originals] from synthesis, [llength $local_gates] local gates and copies of regional gates"
 
 # enable nets now reach several copies across the die, so they are buffered ahead of the tree; the copies'
-# SE pins joined the scan_en nets that placement buffered, which case analysis holds constant and the
-# resizer then leaves alone, so the case is lifted for this repair as at placement
+# SE pins joined the scan_en nets that placement buffered
 estimate_parasitics -placement
-set constant_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $constant_ports
-repair_design
-set_case_analysis 0 $constant_ports
+repair_constant_nets
 detailed_placement
 foreach name $local_gates {
   [find_inst $name] setPlacementStatus FIRM
@@ -228,14 +224,19 @@ foreach {name offset} {clk_ungated_gates 0.0 clk_ungated_flops 1.5} {
   [$inst findITerm Y] connect $net
   set x [expr {round(($ungated_x + $offset) * $dbu)}]
   set y [expr {round($ungated_y * $dbu)}]
+  set placed 0
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {$y >= [$box yMin] && $y < [$box yMax]} {
       set site [[$row getSite] getWidth]
       $inst setOrient [$row getOrient]
       $inst setLocation [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}] [$box yMin]
+      set placed 1
       break
     }
+  }
+  if {!$placed} {
+    error "cts: no row holds the planned y of ${name}_buffer ($ungated_y um)"
   }
   $inst setPlacementStatus FIRM
   lappend fixed [$inst getName]

@@ -13,7 +13,11 @@ report_worst_slack -max > [report_file grt_before_repair_wns.txt]
 report_worst_slack -min > [report_file grt_before_repair_hold.txt]
 global_route -start_incremental
 unset_dont_use *_ASAP7_75t_SL
-repair_design
+# slew is repaired to 20% under the limit, since extraction after detailed routing raised slews on the
+# shifter's nets well past these estimates (75 pins over the limit here, 352 at sign-off in run 11);
+# the constant nets, left alone while case analysis holds them, then get the same repair
+repair_design -slew_margin 20
+repair_constant_nets -slew_margin 20
 # a setup margin for what slack loses from these estimates to extraction after detailed routing, since
 # the repair stage there can only swap threshold flavours
 repair_timing -setup -setup_margin 20 -max_passes 20

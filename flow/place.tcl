@@ -53,12 +53,7 @@ set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
 
-# scan_en and test_mode are the only ports under case analysis, and the resizer leaves a constant net
-# unbuffered, so they are repaired once more with the case analysis lifted
-set constant_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $constant_ports
-repair_design
-set_case_analysis 0 $constant_ports
+repair_constant_nets
 puts "repair_design done after [expr {[clock seconds] - $start}] s"
 
 # legal placement
