@@ -115,7 +115,7 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/route.sum
 route: $(BUILD_DIR)/8_route.odb
 
 # repair on extracted parasitics of the routed design by threshold swaps only, which keep every routed wire
-$(BUILD_DIR)/eco.sum: $(BUILD_DIR)/8_route.odb flow/eco.tcl flow/eco_apply.tcl flow/layer_reserves.tcl flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
+$(BUILD_DIR)/eco.sum: $(BUILD_DIR)/8_route.odb flow/eco.tcl flow/eco_apply.tcl flow/net_names.tcl flow/layer_reserves.tcl flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
 	$(checksum)
 
 $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/eco.sum
@@ -125,7 +125,7 @@ $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/eco.sum
 eco: $(BUILD_DIR)/9_eco.odb
 
 # final database, DEF, netlist and parasitics
-$(BUILD_DIR)/final.sum: $(BUILD_DIR)/9_eco.odb flow/final.tcl flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
+$(BUILD_DIR)/final.sum: $(BUILD_DIR)/9_eco.odb flow/final.tcl flow/net_names.tcl flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
 	$(checksum)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum

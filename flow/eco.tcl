@@ -1,6 +1,8 @@
 source flow/setup.tcl
 open_stage 8_route both
 set start [clock seconds]
+source flow/net_names.tcl
+rename_nets_apart
 set_thread_count 10
 set block [ord::get_db_block]
 
@@ -36,15 +38,55 @@ repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_b
   -skip_size_down -skip_last_gasp -max_passes 10
 set_dont_use $dont_use
 
-# hold: the launch flop of each failing hold path at FF takes the RVT flavour of its cell, which is slower,
-# and keeps it only where setup through the flop and into it stays met at every corner
 proc flavour {name vt} {
   regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$vt" swapped
   return $swapped
 }
-set db [ord::get_db]
+# Cells are handled as the timer's objects: the database escapes the brackets of a bus bit in a name,
+# and a name given to get_pins or get_cells is a pattern, in which brackets are a character class.
+# worst slack, setup or hold, at every pin of a cell
+proc cell_slack {cell which} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin $which]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# a cell swapped to another flavour keeps it only while the named slack stays met at every pin
+proc try_flavour {cell vt which} {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  set other [[ord::get_db] findMaster [flavour [$master getName] $vt]]
+  if {$other eq "NULL" || [$other getName] eq [$master getName]} {
+    return 0
+  }
+  $inst swapMaster $other
+  if {[cell_slack $cell $which] < 0} {
+    $inst swapMaster $master
+    return 0
+  }
+  return 1
+}
+# one step slower (SLVT to LVT to RVT) while setup stays met, or faster (RVT to LVT to SLVT) while hold does
+proc step_flavour {cell direction} {
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} [[[sta::sta_to_db_inst $cell] getMaster] getName] -> vt]} {
+    return 0
+  }
+  set order [expr {$direction eq "slower" ? {SL L R} : {R L SL}}]
+  set next [lindex $order [expr {[lsearch -exact $order $vt] + 1}]]
+  if {$next eq ""} {
+    return 0
+  }
+  return [try_flavour $cell $next [expr {$direction eq "slower" ? "slack_max" : "slack_min"}]]
+}
+
+# hold: the launch flop of each failing hold path at FF takes the RVT flavour of its cell, which is slower,
+# and keeps it only where setup through the flop and into it stays met at every corner
 set hold_kept 0
-set hold_undone 0
+set hold_tried 0
 # the launches are listed first, since a timing query after find_timing_paths frees its paths
 set launches {}
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
@@ -53,40 +95,91 @@ foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint
     dict set launches [get_full_name $launch] $launch
   }
 }
-# the database escapes the brackets of a bus bit in a name, so cells are found through the timer's objects
 dict for {name launch} $launches {
-  set inst [sta::sta_to_db_inst $launch]
-  if {$inst eq "NULL" || $inst eq ""} {
+  if {![regexp {^SDFH.*_ASAP7_75t_(L|SL)$} [[[sta::sta_to_db_inst $launch] getMaster] getName]]} {
     continue
   }
-  set master [$inst getMaster]
-  if {![regexp {^SDFH.*_ASAP7_75t_(L|SL)$} [$master getName]]} {
-    continue
-  }
-  set slower [$db findMaster [flavour [$master getName] R]]
-  if {$slower eq "NULL"} {
-    continue
-  }
-  $inst swapMaster $slower
-  set worst 1e9
-  foreach pin {QN D SI} {
-    set sta_pin [get_pins -quiet $name/$pin]
-    if {$sta_pin eq ""} {
-      continue
+  incr hold_tried
+  incr hold_kept [try_flavour $launch R slack_max]
+}
+puts "eco: hold, $hold_kept launch flops made RVT, [expr {$hold_tried - $hold_kept}] swaps undone for setup"
+
+# hold, what the launch flops left: the cells on each hold path at FF under 3 ps take a slower flavour
+# (SLVT to LVT, LVT to RVT) while setup through them stays met. 3 ps, since the shift session reads the
+# same input paths up to 2.4 ps worse than func (run 11: tl1_data[401], -3.2 against -0.8 ps)
+set hold_target 3.0
+set path_slowed 0
+for {set round 0} {$round < 6} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      # a path's points can run back through the clock network, whose cells stay as they are
+      if {[get_property $pin direction] eq "output" && [llength [get_property $pin clocks]] == 0} {
+        set cell [$pin instance]
+        dict set cells [get_full_name $cell] $cell
+      }
     }
-    set slack [get_property $sta_pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
   }
-  if {$worst < 0} {
-    $inst swapMaster $master
-    incr hold_undone
-  } else {
-    incr hold_kept
+  set progress 0
+  dict for {name cell} $cells {
+    incr progress [step_flavour $cell slower]
+  }
+  puts "eco: hold round $round, [dict size $cells] cells on paths under $hold_target ps, $progress made slower"
+  incr path_slowed $progress
+  if {$progress == 0} {
+    break
   }
 }
-puts "eco: hold, $hold_kept launch flops made RVT, $hold_undone swaps undone for setup"
+puts "eco: hold, $path_slowed path cells made slower"
+
+# slew: the driver of each net with a pin over its limit takes a faster flavour (RVT to LVT, LVT to SLVT),
+# which drives harder, while hold through it stays met
+proc slew_violators {file} {
+  tee -quiet -file $file {report_check_types -max_slew -violators}
+  set pins {}
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {$line ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+      close $report
+      error "eco: unparsed slew report line '$line'"
+    }
+  }
+  close $report
+  return $pins
+}
+set drivers {}
+foreach name [slew_violators [report_file eco_slew_before.txt]] {
+  # a port's driver lies outside the block
+  if {[string first / $name] < 0} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "eco: no pin $name of the slew report"
+  }
+  set net [get_nets -of_objects $pin]
+  # a clock buffer's flavour moves the arrival at every sink below it, which the pin's slack does not show
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[llength [get_property $driver clocks]] > 0} {
+      continue
+    }
+    set cell [$driver instance]
+    dict set drivers [get_full_name $cell] $cell
+  }
+}
+set slew_swapped 0
+dict for {name cell} $drivers {
+  incr slew_swapped [step_flavour $cell faster]
+}
+puts "eco: slew, [dict size $drivers] drivers of nets over the limit, $slew_swapped made faster"
+set slew_left [llength [slew_violators [report_file eco_slew_after.txt]]]
+puts "eco: slew, $slew_left pins over the limit after the swaps"
 
 # every instance is the one placed and routed before, at the same place; the swaps are written as a list
 set swapped 0

@@ -1,6 +1,9 @@
 source flow/setup.tcl
 open_stage 8_route both
 set start [clock seconds]
+# the same names as the extraction of flow/eco.tcl
+source flow/net_names.tcl
+rename_nets_apart
 set block [ord::get_db_block]
 set db [ord::get_db]
 

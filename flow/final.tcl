@@ -1,16 +1,8 @@
 source flow/setup.tcl
 open_stage 9_eco both
 
-# insert_buffer gave some clock nets the name of their buffer, which a Verilog netlist cannot hold
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from their instances: $renamed"
+source flow/net_names.tcl
+rename_nets_apart
 
 # supply pins of every cell added since the floorplan
 global_connect
