@@ -66,7 +66,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.sum
 pdn: $(BUILD_DIR)/3_pdn.odb
 
 # placement
-$(BUILD_DIR)/place.sum: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/synchronisers.txt flow/place.tcl flow/scan_stitch.tcl flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
+$(BUILD_DIR)/place.sum: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/synchronisers.txt flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
 	$(checksum)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.sum
@@ -84,7 +84,7 @@ $(BUILD_DIR)/5_repair.odb: $(BUILD_DIR)/repair.sum
 repair: $(BUILD_DIR)/5_repair.odb
 
 # clock tree to the trunk plan, then setup and hold repair at both corners
-$(BUILD_DIR)/cts.sum: $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/synchronisers.txt flow/cts.tcl flow/scan_reorder.tcl flow/shift_hold.tcl flow/clock_procs.tcl flow/clock_trunk.csv flow/setup.tcl flow/lib.tcl $(FUNC_SDC) constraints/flm_shift.sdc FORCE
+$(BUILD_DIR)/cts.sum: $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/synchronisers.txt flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/shift_hold.tcl flow/clock_procs.tcl flow/clock_trunk.csv flow/setup.tcl flow/lib.tcl $(FUNC_SDC) constraints/flm_shift.sdc FORCE
 	$(checksum)
 
 # the tree and its repair in func, then hold repair in shift in a session of its own

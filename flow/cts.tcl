@@ -110,6 +110,13 @@ proc placed_loads {net {flops_only 0}} {
   return $points
 }
 
+# a group's centroid in database units, from points of the form {iterm x y}
+proc group_centre {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
 # a copy of a gate for each group of sinks, on the given clock net, at the group's centroid
 proc copy_gate {gate groups clock suffix} {
   set copies {}
@@ -127,9 +134,7 @@ proc copy_gate {gate groups clock suffix} {
       [lindex $point 0] disconnect
       [lindex $point 0] connect $net
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setLocation {*}[group_centre $group]
     $inst setPlacementStatus PLACED
     lappend copies [$inst getName]
     incr index
@@ -156,9 +161,7 @@ foreach gate $originals {
   $gate swapMaster $local_master
   set groups [split_sinks $points $group_limit $group_span]
   lappend local_gates {*}[copy_gate $gate [lrange $groups 1 end] [[$gate findITerm CLK] getNet] copy]
-  set first [lindex $groups 0]
-  $gate setLocation [expr {round([tcl::mathop::+ {*}[lmap point $first {lindex $point 1}]] / [llength $first])}] \
-    [expr {round([tcl::mathop::+ {*}[lmap point $first {lindex $point 2}]] / [llength $first])}]
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
   $gate setPlacementStatus PLACED
   lappend local_gates [$gate getName]
 }
@@ -265,8 +268,7 @@ foreach group [split_sinks [placed_loads $flop_stage 1] $group_limit $group_span
     [lindex $point 0] disconnect
     [lindex $point 0] connect $net
   }
-  $inst setLocation [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group])}] \
-    [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group])}]
+  $inst setLocation {*}[group_centre $group]
   $inst setPlacementStatus PLACED
   lappend fixed [$inst getName]
   incr index

@@ -1,55 +1,6 @@
-set file [open $::env(BUILD_DIR)/synchronisers.txt]
-set synchronisers [split [string trim [read $file]] "\n"]
-close $file
-
-# clock root of every flop, traced through the tree
-set flop_root [dict create]
-foreach root {clk_cfg_root clk_core_root} {
-  set pending [list [$block findNet $root]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if {[$master isBlock]} {
-        continue
-      }
-      switch -glob -- "[$master getName]/$pin" {
-        SDFH*/CLK -
-        DFFHQN*/CLK {
-          dict set flop_root [$inst getName] $root
-        }
-        ICG*/CLK {
-          lappend pending [[$inst findITerm GCLK] getNet]
-        }
-        BUF*/A -
-        HB*/A {
-          lappend pending [[$inst findITerm Y] getNet]
-        }
-        default {
-          # the tree builder's dummy loads have their output open
-          set driven 0
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              incr driven
-            }
-          }
-          if {$driven == 0} {
-            continue
-          }
-          error "scan reorder: clock net [$net getName] reaches [$inst getName]/$pin ([$master getName])"
-        }
-      }
-    }
-  }
-}
+source flow/scan_procs.tcl
+set synchronisers [read_synchronisers]
+set flop_root [flop_roots $block "scan reorder" 1]
 
 proc net_loads {net} {
   set loads {}

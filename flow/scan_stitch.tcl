@@ -2,48 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # synchronisers stay out of the chains
-set file [open $::env(BUILD_DIR)/synchronisers.txt]
-set synchronisers [split [string trim [read $file]] "\n"]
-close $file
-
-# clock root of every flop, traced through clock gates and buffers
-set flop_root [dict create]
-foreach root {clk_cfg_root clk_core_root} {
-  set pending [list [$block findNet $root]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if {[$master isBlock]} {
-        continue
-      }
-      switch -glob -- "[$master getName]/$pin" {
-        SDFH*/CLK -
-        DFFHQN*/CLK {
-          if {[dict exists $flop_root [$inst getName]] && [dict get $flop_root [$inst getName]] ne $root} {
-            error "scan stitch: [$inst getName] is clocked from both clock roots"
-          }
-          dict set flop_root [$inst getName] $root
-        }
-        ICG*/CLK {
-          lappend pending [[$inst findITerm GCLK] getNet]
-        }
-        BUF*/A -
-        HB*/A {
-          lappend pending [[$inst findITerm Y] getNet]
-        }
-        default {
-          error "scan stitch: clock net [$net getName] reaches [$inst getName]/$pin ([$master getName])"
-        }
-      }
-    }
-  }
-}
+source flow/scan_procs.tcl
+set synchronisers [read_synchronisers]
+set flop_root [flop_roots $block "scan stitch"]
 
 # scan flops by clock root, synchroniser flops left out
 set members [dict create clk_cfg_root {} clk_core_root {}]
