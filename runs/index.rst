@@ -132,6 +132,16 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 0 router markers after 10 passes; drc, lvs and routing checks pass
      - 60,683
      - ``11_release.rst``
+   * - 12
+     - frozen, 495e67f (flow 10e2215, repair stage cecb564)
+     - clean ``make signoff``; cut off in detailed routing by a machine stop
+     - -6.26 (global route)
+     - -9.3
+     - +4.63 (global route); 829 delay cells at the tree stage
+     - 0
+     - 44 router markers after 9 passes when cut off
+     - 60,683
+     - ``12_interrupted.rst``
 
 Before run 11, two clean starts of its flow were stopped at global route, one
 with a 20 ps hold margin at global route and one with 20 ps at the tree stage;
