@@ -418,8 +418,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay padding, top down. At each node, a branch whose latest sink is more than 30 ps before the node's
-# latest gets one delay buffer ahead of it for each 40 ps, and each round is timed again. Smaller steps
-# overshot. Delay goes ahead of a gate, not below it, so that its enable keeps most of the cycle.
+# latest gets one delay buffer ahead of it for each 40 ps, and each round is timed again. Delay goes ahead
+# of a gate, not below it, so that its enable keeps most of the cycle.
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]
 }
@@ -473,8 +473,9 @@ proc pad_node {net tolerance step} {
   foreach {inst pin} $branches {
     set output [tree_output $inst]
     set branch_latest [latest_below $output]
-    if {$branch_latest >= 0 && $branch_latest < $latest - $tolerance} {
+    if {$branch_latest >= 0 && $branch_latest < $latest - $tolerance && ![dict exists $::unpadded [$inst getName]]} {
       set count [expr {max(1, int(($latest - $branch_latest - $tolerance / 2) / $step))}]
+      dict set ::round_pads [$inst getName] [list $pin [[$inst findITerm $pin] getNet]]
       lassign [$inst getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta::find_pin [$inst getName]/$pin] \
@@ -488,16 +489,64 @@ proc pad_node {net tolerance step} {
   return $inserted
 }
 
+# A pad's delay depends on the slew at the end of the wire it is placed on, so a branch can end up later
+# than the latest sink before padding. Such a branch loses the pads of its round and is not padded again:
+# padding never raises the tree's latest sink.
+proc unpad {inst pin original} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  set pads {}
+  set nets {}
+  while {[$net getId] != [$original getId]} {
+    set pad [[$net getFirstOutput] getInst]
+    lappend pads $pad
+    lappend nets $net
+    set net [[$pad findITerm A] getNet]
+  }
+  $iterm disconnect
+  $iterm connect $original
+  foreach pad $pads {
+    odb::dbInst_destroy $pad
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  return [llength $pads]
+}
+set ::unpadded {}
+set ::latest_cache {}
+set cap [latest_below [$block findNet clk_core_root]]
+puts [format "padding: latest sink %.1f ps before padding" $cap]
 set added 0
 for {set round 0} {$round < 4} {incr round} {
   set ::latest_cache {}
+  set ::round_pads {}
   set inserted [pad_node [$block findNet clk_core_root] 30.0 40.0]
-  puts [format "padding round %d: %d buffers, latest sink %.1f ps" $round $inserted [latest_below [$block findNet clk_core_root]]]
   if {$inserted == 0} {
     break
   }
-  incr added $inserted
   estimate_parasitics -placement
+  set ::latest_cache {}
+  set late {}
+  dict for {name entry} $::round_pads {
+    set inst [$block findInst $name]
+    if {[latest_below [tree_output $inst]] > $cap} {
+      lappend late $name
+    }
+  }
+  set removed 0
+  foreach name $late {
+    lassign [dict get $::round_pads $name] pin original
+    incr removed [unpad [$block findInst $name] $pin $original]
+    dict set ::unpadded $name 1
+  }
+  if {$removed > 0} {
+    estimate_parasitics -placement
+  }
+  set ::latest_cache {}
+  puts [format "padding round %d: %d buffers, %d removed from %d branches over %.1f ps, latest sink %.1f ps" \
+    $round $inserted $removed [llength $late] $cap [latest_below [$block findNet clk_core_root]]]
+  incr added [expr {$inserted - $removed}]
 }
 puts "padding: $added delay buffers in $round rounds"
 
