@@ -27,6 +27,16 @@ set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file grt_congestion_incremental.rpt]
 check_placement -verbose
+# The hold buffers, their legalisation and the rerouted nets take back part of the setup margin; threshold
+# swaps, which move nothing, win it back, and the hold that they cost is repaired by the repair stage on
+# the routed database
+estimate_parasitics -global_routing
+report_worst_slack -max > [report_file grt_before_swaps_wns.txt]
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 10
+set_dont_use $dont_use
+check_placement -verbose
 save_stage 7_grt
 puts "repair done after [expr {[clock seconds] - $start}] s"
 
