@@ -142,6 +142,16 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 44 router markers after 9 passes when cut off
      - 60,683
      - ``12_interrupted.rst``
+   * - 13
+     - frozen, 495e67f (flow 851937b)
+     - clean ``make signoff``, stopped in detailed routing for run 14; tree-stage trial of padding that never raises the insertion
+     - -6.26 (global route)
+     - -9.3
+     - +4.63 (global route); 829 delay cells at the tree stage; tree stage at SS: insertion 369.4, skew 83.8 (trial: 358.8, 73.1)
+     - 0
+     - stopped after 2 passes
+     - 60,683
+     - ``13_padding.rst``
 
 Before run 11, two clean starts of its flow were stopped at global route, one
 with a 20 ps hold margin at global route and one with 20 ps at the tree stage;
