@@ -1151,7 +1151,10 @@ added afterwards. Double spacing is applied to the trunk only (the root nets,
 the SRAM trunk and the regional and ungated levels above the local gates). The
 branches are then balanced top down with delay buffers at their roots, one per
 40 ps by which a branch's latest sink is more than 30 ps before its node's,
-four rounds at most. In ``shift`` both clocks come from scan_clk through the
+four rounds at most. A pad's delay depends on the slew at the end of the wire
+it sits on, so each round is timed, and its buffers come off any branch that
+they make later than the tree's latest sink before padding; padding thus
+never raises the insertion. In ``shift`` both clocks come from scan_clk through the
 two clock muxes, so the clk_cfg tree is delayed at its root until its mean
 latency is within 30 ps of clk_core's.
 

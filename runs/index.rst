@@ -152,6 +152,16 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - stopped after 2 passes
      - 60,683
      - ``13_padding.rst``
+   * - 14
+     - frozen, 495e67f (release commit 693dfd3)
+     - release run: clean ``make grt`` of ff24cf7, then ``make signoff`` of 693dfd3 (global route only changed); in detailed routing when recorded
+     - +20.4 (global route)
+     - 0
+     - +3.71 (global route); 829 delay cells at the tree stage; tree stage at SS: insertion 358.8, skew 73.1
+     - 0
+     - 59 router markers after 11 passes when recorded
+     - 60,683
+     - ``14_release.rst``
 
 Before run 11, two clean starts of its flow were stopped at global route, one
 with a 20 ps hold margin at global route and one with 20 ps at the tree stage;

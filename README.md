@@ -20,9 +20,16 @@ that run 11 no longer has (setup is met, +0.06 ps); that row is removed since, a
 OPEN. What is still missed: hold at FF by 0.8 ps on one input path in `func` and by 3.2 ps on 14 endpoints in
 `shift`, 352 pins over the slew limit at SS (worst 577 ps), and clk_core insertion (389.6 ps against 350) and skew
 (87.6 ps against 80) at SS; TT and FF meet both. Release 1.0 (commit c781f58, run 10) is superseded.
-Figures below come from run 11 where the row says so and from run 10 otherwise. Commit b8f5174, after 0af3834, holds the tree's ungated stage buffers in place and is tried
-at the tree stage only; later commits, from 0044810 on, change only documents and the pending list, and carry
-run 11's figures.
+Figures below come from run 11 where the row says so and from run 10 otherwise.
+
+Commits after 0af3834 change the flow, not the RTL: b8f5174 holds the tree's ungated stage buffers in place,
+10e2215 repairs slew with a margin and the nets held constant by case analysis at global route, cecb564 adds hold
+and slew swaps to the repair stage on the routed database, ff24cf7 keeps the tree's delay padding from raising the
+insertion, and 693dfd3 ends global route with threshold swaps for setup. Runs 12 and 13, clean runs of 10e2215
+and 851937b, did not reach a routed database: a machine stop cut off run 12, and run 13 was stopped in detailed
+routing to give the machine to run 14 (records `runs/12_interrupted.rst`, `runs/13_padding.rst`). Run 14 is the
+clean run of 693dfd3 (record `runs/14_release.rst`); at its tree stage clk_core insertion at SS is 358.8 ps and
+skew 73.1 ps (run 11: 390.3 and 84.9), and its global route has no overflow and setup at +20.4 ps.
 
 ## Targets
 
@@ -94,7 +101,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
-`bash .ci/run` took about 25 minutes from a clean clone with an empty HOME (13 passed, 0 failed, commit 0af3834),
+`bash .ci/run` took 1,249 s from a clean clone with an empty HOME (13 passed, 0 failed, commit 693dfd3),
 most of it synthesis and placement. `build/` is scratch and is never committed.
 
 ## Repository
@@ -134,21 +141,33 @@ Open, each with its figure from run 11 (release 1.1) and its cause:
   to RVT took func hold from -12.1 to -2.9 ps on its own extraction) and cannot add a delay cell on a routed
   database: its first form, which inserted 58 hold buffers and routed them, drove the router to about three million
   markers (run 10 record). Two larger hold margins were tried in run 11's stopped starts: 20 ps at global route did
-  not finish in 50 minutes, and 20 ps at the tree stage gave up at 113 delay cells with hold below zero.
+  not finish in 50 minutes, and 20 ps at the tree stage gave up at 113 delay cells with hold below zero. On run 11's
+  routed database, a second insertion repair (45 hold and 53 slew buffers) stopped in detailed routing with
+  DRT-1231 on a pin that it had not touched, and cell-by-cell swaps to slower flavours on hold paths under 3 ps at
+  FF (cecb564) took func hold at FF from -9.25 to +0.30 ps on the stage's own extraction (run 12 record).
 * Slew, 352 pins over 320 ps at SS, worst 577 ps (run 10: 1,737 pins, worst 5.16 ns on local gate copies' SE pins,
   fixed by 954c0f1). 85 of them are SE pins on scan_en nets, which case analysis holds during the repair at global
   route and after, so nothing after placement and the tree stage buffers them; the inverted test_mode net into the
-  clk_cfg mux is the same case.
+  clk_cfg mux is the same case. Since 10e2215 global route repairs those nets with the case lifted and slew to 20%
+  under the limit (5 pins over at the end of global route in runs 12 and 14, 75 in run 11), and since cecb564 the
+  repair stage gives the drivers of nets over the limit faster flavours (run 11's routed database: 358 to 89 pins).
 * clk_core insertion at SS, 389.6 ps against 350 (TT 305.8, FF 262.4), and skew at SS, 87.6 ps against 80 (TT 71.0,
   FF 61.3). Run 10's tree and routed tree, compared sink by sink, drift apart by 12 ps (one standard deviation),
   80% of it in the wires of non-leaf clock nets, the root net alone 37%, because the tree builder moves and clones
   the ungated stage buffers. Holding them in place (b8f5174) took run 11's tree stage from 390.3 to 369.4 ps of
-  insertion and from 84.9 to 83.8 ps of skew; no routed run has it. Padding on a global route's estimate, which
-  followed the routed arrivals within 7.4 ps, is not tried. Three tries at insertion were recorded before (run 8's
-  tree, run 9's structure, a BUFx24 tree).
+  insertion and from 84.9 to 83.8 ps of skew. In that tree the latest sink lay behind a padding buffer that took
+  49.2 ps at 103 ps input slew where the padding counts 40 (run 13 record); ff24cf7 takes a round's pads off any
+  branch that they make later than the latest sink before padding, which gives 358.8 ps of insertion and 73.1 ps
+  of skew at run 14's tree stage. What is left is the unpadded tree's latest sink, 360.4 ps at the tree stage:
+  72 ps of port buffer, clock mux and root buffer, the regional gate, four tree levels and the local gate copy;
+  under 350 ps needs a faster tree, not other padding. Padding on a global route's estimate, which followed the
+  routed arrivals within 7.4 ps, is not tried. Tries at insertion: run 8's tree, run 9's structure, a BUFx24
+  tree, the held stage buffers (b8f5174) and the padding bound (ff24cf7).
 * Setup before the repair stage: -138.2 ps at SS on 424 endpoints of the routed design, against +3.8 ps at global
   route with a 20 ps margin there; 108 threshold swaps met it (+0.05 ps), so the margin did not carry through
-  detailed routing and the repair stage carries the whole closure.
-* The clock-root tracing of `flow/scan_reorder.tcl` repeats that of `flow/scan_stitch.tcl`, and `flow/cts.tcl`
-  computes a group's centroid in three places; both are left for the next change to those stages.
+  detailed routing and the repair stage carries the whole closure. Within global route itself the hold buffers,
+  their legalisation and the incremental routes took setup from +20.4 to -17.5 ps on run 14's tree; since 693dfd3
+  the stage ends with threshold swaps that bring it back to +20.4 ps.
+* `flow/eco.tcl`, `flow/eco_apply.tcl` and `flow/final.tcl` each repeat the same extraction and slack report
+  sequence; it is left for the next change to those stages.
 * The 2D fold of the shifter window (design review R9) is not built; the layout routes without it.
