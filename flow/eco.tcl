@@ -110,15 +110,20 @@ puts "eco: hold, $hold_kept launch flops made RVT, [expr {$hold_tried - $hold_ke
 set hold_target 3.0
 set path_slowed 0
 for {set round 0} {$round < 6} {incr round} {
-  set cells {}
+  # the pins are listed before any is queried, since a query of a pin's clocks can free the paths
+  # (run 14: an abort in Path::prevArc while reading a path's points)
+  set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      # a path's points can run back through the clock network, whose cells stay as they are
-      if {[get_property $pin direction] eq "output" && [llength [get_property $pin clocks]] == 0} {
-        set cell [$pin instance]
-        dict set cells [get_full_name $cell] $cell
-      }
+      lappend pins [get_property $point pin]
+    }
+  }
+  set cells {}
+  foreach pin $pins {
+    # a path's points can run back through the clock network, whose cells stay as they are
+    if {[get_property $pin direction] eq "output" && [llength [get_property $pin clocks]] == 0} {
+      set cell [$pin instance]
+      dict set cells [get_full_name $cell] $cell
     }
   }
   set progress 0
