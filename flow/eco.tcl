@@ -120,6 +120,10 @@ for {set round 0} {$round < 6} {incr round} {
   }
   set cells {}
   foreach pin $pins {
+    # a port belongs to the top level, not to a cell (run 14: output ports on failing hold paths)
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
     # a path's points can run back through the clock network, whose cells stay as they are
     if {[get_property $pin direction] eq "output" && [llength [get_property $pin clocks]] == 0} {
       set cell [$pin instance]
