@@ -153,13 +153,13 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 60,683
      - ``13_padding.rst``
    * - 14
-     - frozen, 495e67f (release commit 693dfd3)
-     - release run: clean ``make grt`` of ff24cf7, then ``make signoff`` of 693dfd3 (global route only changed); in detailed routing when recorded
-     - +20.4 (global route)
+     - frozen, 495e67f (flow 9861d98)
+     - release run: clean ``make grt`` of ff24cf7, then ``make signoff`` of 693dfd3, restarted twice at the repair stage (9861d98); routed, signed off with SIGNOFF FAIL
+     - +0.28 (sign-off, SS; -131.1 before the repair stage)
      - 0
-     - +3.71 (global route); 829 delay cells at the tree stage; tree stage at SS: insertion 358.8, skew 73.1
+     - -35.8 (FF), -17.4 (TT), func and shift; 829 delay cells at the tree stage
      - 0
-     - 59 router markers after 11 passes when recorded
+     - 0 router markers after 20 passes; drc, lvs and routing checks pass
      - 60,683
      - ``14_release.rst``
 

@@ -8,28 +8,33 @@ one, two or four 240-bit PHY lanes. It is built flat as the block `flm` on ASAP7
 
 ![routed layout of flm](runs/flm_routed.png)
 
-The routed layout of run 11, the release run of release 1.1 (389.7 x 79.9 um, M2 to M7, supply grid and fillers
-hidden). The sixteen SRAMs stand in one row in eight pin-facing pairs, four each side of the shifter at the center; M6
-(blue) carries most long horizontal wiring. `runs/flm_place.png` is the placement density of run 5.
+The routed layout of run 14 (389.7 x 79.9 um, M2 to M7, supply grid and fillers hidden). The sixteen SRAMs stand
+in one row in eight pin-facing pairs, four each side of the shifter at the center; M6 (blue) carries most long
+horizontal wiring. `runs/flm_place.png` is the placement density of run 5.
 
-**Release 1.1 is commit 0af3834, and it is not signed off.** Run 11 is its release run (record
-`runs/11_release.rst`): one `make signoff` in a clean checkout of 0af3834 with an empty `build/`, run to its end
-without a change. Its detailed route cleared every marker in ten passes. Its whole `signoff run` ends in SIGNOFF FAIL: 25 checks pass,
-electrical is open on its pending row, and slack fails only because its pending row for setup at SS names a miss
-that run 11 no longer has (setup is met, +0.06 ps); that row is removed since, and with it the run would be SIGNOFF
-OPEN. What is still missed: hold at FF by 0.8 ps on one input path in `func` and by 3.2 ps on 14 endpoints in
-`shift`, 352 pins over the slew limit at SS (worst 577 ps), and clk_core insertion (389.6 ps against 350) and skew
-(87.6 ps against 80) at SS; TT and FF meet both. Release 1.0 (commit c781f58, run 10) is superseded.
-Figures below come from run 11 where the row says so and from run 10 otherwise.
+**The design is not signed off.** The latest run to sign-off is run 14 (record `runs/14_release.rst`): a clean
+checkout with an empty `build/`, `make grt` at commit ff24cf7 and then `make signoff` at 693dfd3, which changes
+only global route; its repair stage on the routed database stopped twice on script faults and was rerun from the
+same routed database after each fix, so its result is that of the flow of commit 9861d98. Its detailed route
+cleared every marker in twenty passes (3 h 00 min on ten threads). Its whole `signoff run` ends in SIGNOFF FAIL:
+25 checks pass, electrical is open on its pending row, and slack fails on hold at TT (-17.4 ps, 13 endpoints in
+`func`, 18 in `shift`), which had no pending row since run 11 met it; the row is added since. What is missed:
+hold at FF by 35.8 ps (57 endpoints in `func`, 71 in `shift`) and at TT, 32 pins over the slew limit at SS (worst
+432.8 ps), clk_core insertion at SS (369.6 ps against 350), skew at SS and TT (88.3 and 80.8 ps against 80), and
+lanes 0 and 3 at SS 25.7 and 29.5 ps under the trunk plan (tolerance 25). Against run 11 (release 1.1, commit
+0af3834, the earlier release run) setup stays met (+0.28 ps), slew falls from 352 to 32 pins and insertion from
+389.6 to 369.6 ps, while hold at FF and TT and skew at TT and FF are worse: the routed tree drifts 15 ps of skew
+from its tree-stage estimate (run 11: 3 ps). Release 1.1 remains the last release; no release is made from run
+14. Figures below come from run 14 where the row says so and from earlier runs where named; commits after
+9861d98 change only documents.
 
-Commits after 0af3834 change the flow, not the RTL: b8f5174 holds the tree's ungated stage buffers in place,
-10e2215 repairs slew with a margin and the nets held constant by case analysis at global route, cecb564 adds hold
-and slew swaps to the repair stage on the routed database, ff24cf7 keeps the tree's delay padding from raising the
-insertion, and 693dfd3 ends global route with threshold swaps for setup. Runs 12 and 13, clean runs of 10e2215
-and 851937b, did not reach a routed database: a machine stop cut off run 12, and run 13 was stopped in detailed
-routing to give the machine to run 14 (records `runs/12_interrupted.rst`, `runs/13_padding.rst`). Run 14 is the
-clean run of 693dfd3 (record `runs/14_release.rst`); at its tree stage clk_core insertion at SS is 358.8 ps and
-skew 73.1 ps (run 11: 390.3 and 84.9), and its global route has no overflow and setup at +20.4 ps.
+Runs 12 and 13, clean runs of 10e2215 and 851937b, did not reach a routed database: a machine stop cut off run 12,
+and run 13 was stopped in detailed routing to give the machine to run 14 (records `runs/12_interrupted.rst`,
+`runs/13_padding.rst`). The flow commits since release 1.1: b8f5174 holds the tree's ungated stage buffers in
+place, 10e2215 repairs slew with a margin and the nets held constant by case analysis at global route, cecb564
+adds hold and slew swaps to the repair stage on the routed database, ff24cf7 keeps the tree's delay padding from
+raising the insertion, 693dfd3 ends global route with threshold swaps for setup, and 64aae95 and 9861d98 fix two
+faults of the repair stage that run 14 met.
 
 ## Targets
 
@@ -40,26 +45,26 @@ skew 73.1 ps (run 11: 390.3 and 84.9), and its global route has no overflow and 
 | Same at x1 | at most 25.6 | 21.42 | bench `+test=rate_x1` |
 | NAK to first replayed symbol, NAK at a flit boundary | at most 12 cycles | 8 (each width) | bench `+test=nak` |
 | NAK to first replayed symbol, worst phase | none (contention) | 29 (x1) | bench `+test=nak` |
-| Setup at SS with OCV | no negative slack at sign-off | met (run 10: -23.8 ps on 9 gate enables; run 8: -179 ps) | sign-off, run 11 |
-| Hold at SS, TT and FF | no negative slack | func: met, met, -0.8 ps (1 input path); shift: met, met, -3.2 ps (14 endpoints) (run 10: -8.6 ps in func, -116.8 ps in shift at SS) | sign-off, run 11, open |
-| Electrical (slew, capacitance) | within Liberty and 320 ps | 352 pins over at SS (62 at TT, 58 at FF), worst 577 ps (run 10: 1,737, worst 5.16 ns) | sign-off, run 11, open |
-| clk_core insertion, port to every flop and SRAM clock pin | at most 350 ps | 389.6 ps SS, 305.8 ps TT, 262.4 ps FF (run 10: 384.3, 311.4, 276.0) | `make clock-targets-final`, run 11, missed at SS |
-| clk_core skew | at most 80 ps | 87.6 ps SS, 71.0 ps TT, 61.3 ps FF (run 10: 98.1, 88.3, 85.0); 84.9 ps at SS at the tree stage | `make clock-targets-final`, run 11, missed at SS |
-| Each region's latency against the trunk plan | within 25 ps | -23.1 to +5.8 ps at SS, -11.6 to +9.9 ps at FF (run 10: bank +26.6 at SS) | `make clock-targets-final`, run 11, met |
-| Regional gate enables meet setup in `func` | all | all met at SS, TT and FF (worst 541.3 ps); local gates: none below zero, worst +1.4 ps at SS (run 10: 6 below zero) | `make clock-targets-final`, run 11 |
-| clk_core flops behind a regional or local gate | at least 85% | 96.5% (13,463 of 13,945), 1,179 gates | `make clock-targets-final`, run 11 |
-| SLVT share of instances | at most 32% | 2.1% (1,562 cells, the clock path and timing repair) | `make clock-targets-final`, run 11 |
-| Clock pin slew at TT, port registers within 50 ps of their mean | 60 ps, 50 ps | 49.1 ps worst clock pin slew; every port register within 50 ps, clk_core within 41.4 ps at SS (run 10: 52.8 ps; run 8: 64.1 ps, 80.2 ps) | sign-off `clocks`, run 11, met |
-| SRAM input hold at FF | no negative slack | +0.3 ps, none below 0 (extracted; run 10: +7.0 ps) | `make sram-hold-final`, run 11 |
-| Global route overflow | none before detailed routing | 0 (M2 54%, M3 42%, M4 50%, M5 20%, M6 45%, M7 3.3%) | run 11 |
-| Static IR drop per rail, 2.5 mW a SRAM | at most 2% | 1.30% (9.1 mV), the sign-off figure; run 10: 1.30% VDD, 1.20% VSS; run 8: 2.30%, 2.42% | sign-off, run 11 |
+| Setup at SS with OCV | no negative slack at sign-off | met, +0.28 ps (-131.1 ps before the repair stage; run 11: +0.06 ps; run 8: -179 ps) | sign-off, run 14 |
+| Hold at SS, TT and FF | no negative slack | func: met, -17.4 ps (13 endpoints), -35.8 ps (57); shift: met, -17.4 ps (18), -35.8 ps (71) (run 11: met, met, -0.8 ps in func; met, met, -3.2 ps in shift) | sign-off, run 14, open |
+| Electrical (slew, capacitance) | within Liberty and 320 ps | 32 pins over at SS (3 at TT, 14 at FF), worst 432.8 ps; capacitance met (run 11: 352 pins, worst 577 ps; run 10: 1,737, worst 5.16 ns) | sign-off, run 14, open |
+| clk_core insertion, port to every flop and SRAM clock pin | at most 350 ps | 369.6 ps SS, 300.2 ps TT, 267.1 ps FF; 358.8 ps at SS at the tree stage (run 11: 389.6, 305.8, 262.4) | `make clock-targets-final`, run 14, missed at SS |
+| clk_core skew | at most 80 ps | 88.3 ps SS, 80.8 ps TT, 78.9 ps FF; 73.1 ps at SS at the tree stage (run 11: 87.6, 71.0, 61.3) | `make clock-targets-final`, run 14, missed at SS and TT |
+| Each region's latency against the trunk plan | within 25 ps | -29.5 to -20.2 ps at SS (lane 3 -29.5, lane 0 -25.7), -21.1 to -7.2 ps at FF (run 11: -23.1 to +5.8 at SS) | `make clock-targets-final`, run 14, missed at SS |
+| Regional gate enables meet setup in `func` | all | all met at SS, TT and FF (worst 500.5 ps); local gates: none below zero, worst +2.3 ps at SS | `make clock-targets-final`, run 14 |
+| clk_core flops behind a regional or local gate | at least 85% | 96.5% (13,463 of 13,945), 1,179 gates | `make clock-targets-final`, run 14 |
+| SLVT share of instances | at most 32% | 2.1% (1,592 of 74,442 standard cells, the clock path and timing repair) | `make clock-targets-final`, run 14 |
+| Clock pin slew at TT, port registers within 50 ps of their mean | 60 ps, 50 ps | 54.9 ps worst clock pin slew; every port register within 50 ps, clk_core within 38.8 ps at SS (run 11: 49.1 ps, 41.4 ps) | sign-off `clocks`, run 14, met |
+| SRAM input hold at FF | no negative slack | +3.2 ps, none below 0 (extracted; run 11: +0.3 ps) | `make sram-hold-final`, run 14 |
+| Global route overflow | none before detailed routing | 0 (M2 54%, M3 42%, M4 50%, M5 20%, M6 45%, M7 3.4%) | run 14 |
+| Static IR drop per rail, 2.5 mW a SRAM | at most 2% | 1.30% VDD (9.1 mV), 1.20% VSS; run 8: 2.30%, 2.42% | sign-off, run 14 |
 | Starting utilization | 52% | 52.6% at the floorplan | run 10 |
 | Die area goal | at most 31,142 um2 | 31,141.9 um2 (389.664 x 79.920 um) | sign-off `goals` |
 | Outline | about 5:1 | 389.7 x 79.9 um (4.88) | run 10 |
-| Cell count | about 61,000 synthesised, about 68,800 placed before the tree | 60,683 synthesised, 74,015 placed and routed (utilization 57.8%, cell area 12,221 um2) | sign-off `size`, run 11 |
+| Cell count | about 61,000 synthesised, about 68,800 placed before the tree | 60,683 synthesised, 74,442 standard cells placed and routed (utilization 58%, cell area 12,303 um2) | sign-off `size` and `make clock-targets-final`, run 14 |
 | Signal layers | M1 to M7 | M2 to M7 for signals, trunk nets on M6 and M7, M8 and M9 for supplies only | run 10 |
 | Scan chains | 16, chain 0 clk_cfg only | 59 + 15 chains of 929 or 930, all shift through on the routed netlist | `make chain-shift-final` |
-| Detailed routing | no marker | 0 after 10 passes (2 h 35 min on ten threads; run 10: 13 passes, 2 h 18 min) | run 11 |
+| Detailed routing | no marker | 0 after 20 passes (3 h 00 min on ten threads; run 11: 10 passes, 2 h 35 min) | run 14 |
 | Routing, drc and lvs checks | pass | pass (drc deck on 63 of 312 windows) | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 more in control logic | 100% and 100% | `signoff run --only mutants` |
 | RTL lines and branches covered by the bench | 90% each | 100% and 99.3% (266 of 268) | `signoff run --only coverage` |
@@ -129,45 +134,48 @@ shift through on the routed netlist, a clock tree in which every clk_core sink s
 the root, the four-state reset run (in CI), a buffer at every port, SRAM input hold at FF, the supply grid derived
 in the specification and met at sign-off (1.30% and 1.20% against 2%), global routing with no overflow, detailed
 routing with no marker, a GDS that passes drc, lvs and the routing check, a repair stage on the routed database
-that keeps every routed wire, the hand-off views (`make views`) with their check (every corner within its tolerance in run 11), setup at SS at sign-off, every
-region within 25 ps of the trunk plan and every clock gate enable met at every corner (run 11), hold in `shift` at
-SS and TT, and the release run from a clean checkout run to its end without a change (run 11). `runs/signoff.csv`
-holds that run's main figures, written by `signoff run --record`.
+that keeps every routed wire, the hand-off views (`make views`) with their check (every corner within its
+tolerance in run 14), setup at every corner at sign-off, every clock gate enable met at every corner, and hold at
+SS in both modes (run 14). `runs/signoff.csv` holds run 14's main figures, written by `signoff run --record`.
 
-Open, each with its figure from run 11 (release 1.1) and its cause:
+Open, each with its figure from run 14 and its cause (the pending list, `signoff/pending`, holds each with its
+reason):
 
-* Hold at FF, -0.8 ps on one endpoint in `func` and -3.2 ps on 14 in `shift`, worst the input `tl1_data[401]` into
-  `u_ingress1.head_data[401]`. The repair stage after detailed routing swaps threshold flavours only (11 launch flops
-  to RVT took func hold from -12.1 to -2.9 ps on its own extraction) and cannot add a delay cell on a routed
-  database: its first form, which inserted 58 hold buffers and routed them, drove the router to about three million
-  markers (run 10 record). Two larger hold margins were tried in run 11's stopped starts: 20 ps at global route did
-  not finish in 50 minutes, and 20 ps at the tree stage gave up at 113 delay cells with hold below zero. On run 11's
-  routed database, a second insertion repair (45 hold and 53 slew buffers) stopped in detailed routing with
-  DRT-1231 on a pin that it had not touched, and cell-by-cell swaps to slower flavours on hold paths under 3 ps at
-  FF (cecb564) took func hold at FF from -9.25 to +0.30 ps on the stage's own extraction (run 12 record).
-* Slew, 352 pins over 320 ps at SS, worst 577 ps (run 10: 1,737 pins, worst 5.16 ns on local gate copies' SE pins,
-  fixed by 954c0f1). 85 of them are SE pins on scan_en nets, which case analysis holds during the repair at global
-  route and after, so nothing after placement and the tree stage buffers them; the inverted test_mode net into the
-  clk_cfg mux is the same case. Since 10e2215 global route repairs those nets with the case lifted and slew to 20%
-  under the limit (5 pins over at the end of global route in runs 12 and 14, 75 in run 11), and since cecb564 the
-  repair stage gives the drivers of nets over the limit faster flavours (run 11's routed database: 358 to 89 pins).
-* clk_core insertion at SS, 389.6 ps against 350 (TT 305.8, FF 262.4), and skew at SS, 87.6 ps against 80 (TT 71.0,
-  FF 61.3). Run 10's tree and routed tree, compared sink by sink, drift apart by 12 ps (one standard deviation),
-  80% of it in the wires of non-leaf clock nets, the root net alone 37%, because the tree builder moves and clones
-  the ungated stage buffers. Holding them in place (b8f5174) took run 11's tree stage from 390.3 to 369.4 ps of
-  insertion and from 84.9 to 83.8 ps of skew. In that tree the latest sink lay behind a padding buffer that took
-  49.2 ps at 103 ps input slew where the padding counts 40 (run 13 record); ff24cf7 takes a round's pads off any
-  branch that they make later than the latest sink before padding, which gives 358.8 ps of insertion and 73.1 ps
-  of skew at run 14's tree stage. What is left is the unpadded tree's latest sink, 360.4 ps at the tree stage:
-  72 ps of port buffer, clock mux and root buffer, the regional gate, four tree levels and the local gate copy;
-  under 350 ps needs a faster tree, not other padding. Padding on a global route's estimate, which followed the
-  routed arrivals within 7.4 ps, is not tried. Tries at insertion: run 8's tree, run 9's structure, a BUFx24
-  tree, the held stage buffers (b8f5174) and the padding bound (ff24cf7).
-* Setup before the repair stage: -138.2 ps at SS on 424 endpoints of the routed design, against +3.8 ps at global
-  route with a 20 ps margin there; 108 threshold swaps met it (+0.05 ps), so the margin did not carry through
-  detailed routing and the repair stage carries the whole closure. Within global route itself the hold buffers,
-  their legalisation and the incremental routes took setup from +20.4 to -17.5 ps on run 14's tree; since 693dfd3
-  the stage ends with threshold swaps that bring it back to +20.4 ps.
+* Hold at FF, -35.8 ps (57 endpoints in `func`, 71 in `shift`), worst `u_bank.rd_data[766]` into
+  `u_mapper.second_q[766]`, whose clocks arrive 156.0 and 266.6 ps at FF; and at TT, -17.4 ps (13 and 18
+  endpoints) on scan links across the mapper, met in run 11 (run 11 at FF: -0.8 and -3.2 ps). The repair stage on
+  the routed database slowed 431 cells from -45.4 ps and found no slower flavour for 149 more; it cannot add a
+  delay cell. Tries: launch flops to RVT (run 10), an insertion repair after routing (run 10: about three million
+  router markers), larger hold margins (run 11's stopped starts: 20 ps at global route did not finish in 50
+  minutes, 20 ps at the tree stage gave up at 113 delay cells), a second insertion repair on run 11's routed
+  database (stopped by DRT-1231 on a pin it had not touched, run 12 record), and cell-by-cell flavour swaps
+  (cecb564; on run 11's database -9.25 to +0.30 ps, on run 14's the figures above). What limits it is the routed
+  tree's skew, below.
+* Slew, 32 pins over 320 ps at SS (3 at TT, 14 at FF), worst 432.8 ps at `u_shifter.cell_8950/B` (run 11: 352
+  pins, worst 577 ps; run 10: 1,737). Tries: scan_en buffering at placement, the local gate copies' SE repair
+  (954c0f1), slew repair with a 20% margin and the constant nets at global route (10e2215; 5 pins over at the end
+  of global route in run 14, 75 in run 11), and faster flavours for the drivers in the repair stage (cecb564; 25
+  of 27 made faster in run 14). The pins left are on shifter nets whose slew rises from the global route's
+  estimate to extraction; the repair stage adds no buffer.
+* clk_core insertion at SS, 369.6 ps against 350 (TT 300.2, FF 267.1; run 11: 389.6), skew at SS and TT, 88.3 and
+  80.8 ps against 80 (FF 78.9; run 11: 87.6, 71.0, 61.3), and lanes 0 and 3 at SS 25.7 and 29.5 ps under the trunk
+  plan. At run 14's tree stage insertion was 358.8 ps and skew 73.1 ps at SS, every region within 18 ps of the
+  plan: the routed tree drifts from the placement estimate on which the tree is built and padded, by 15 ps of
+  skew (run 11: 3 ps), and why the drift grew was not analysed. Run 10's tree and routed tree, compared sink by
+  sink, drifted apart by 12 ps (one standard deviation), 80% of it in the wires of non-leaf clock nets. The
+  tree-stage insertion left is the unpadded tree's latest sink, 360.4 ps: 72 ps of port buffer, clock mux and
+  root buffer, the regional gate, four tree levels and the local gate copy; under 350 ps needs a faster tree, not
+  other padding. Padding on a global route's estimate, which followed the routed arrivals within 7.4 ps, is not
+  tried. Tries at insertion: run 8's tree, run 9's structure, a BUFx24 tree, the held stage buffers (b8f5174),
+  and the padding bound (ff24cf7, run 13 record: the latest sink had lain behind a pad that took 49.2 ps at
+  103 ps input slew where the padding counts 40).
+* Setup before the repair stage: -131.1 ps at SS on 516 endpoints of run 14's routed design against +20.4 ps at
+  global route with a 20 ps margin there (run 11: -138.2 against +3.8); 118 threshold swaps met it (+0.28 ps), so
+  the margin does not carry through detailed routing and the repair stage carries the whole closure. Within global
+  route itself the hold buffers, their legalisation and the incremental routes took setup from +20.4 to -17.5 ps
+  on run 14's tree; since 693dfd3 the stage ends with threshold swaps that bring it back.
+* Detailed routing took twenty passes and 3 h 00 min in run 14 (run 11: ten, 2 h 35 min); from the seventh pass on
+  a few windows of M2 and M3 shorts and spacing markers held it, about 13 minutes a pass.
 * `flow/eco.tcl`, `flow/eco_apply.tcl` and `flow/final.tcl` each repeat the same extraction and slack report
   sequence; it is left for the next change to those stages.
 * The 2D fold of the shifter window (design review R9) is not built; the layout routes without it.
