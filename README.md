@@ -18,7 +18,9 @@ only global route; its repair stage on the routed database stopped twice on scri
 same routed database after each fix, so its result is that of the flow of commit 9861d98. Its detailed route
 cleared every marker in twenty passes (3 h 00 min on ten threads). Its whole `signoff run` ends in SIGNOFF FAIL:
 25 checks pass, electrical is open on its pending row, and slack fails on hold at TT (-17.4 ps, 13 endpoints in
-`func`, 18 in `shift`), which had no pending row since run 11 met it; the row is added since. What is missed:
+`func`, 18 in `shift`), which had no pending row since run 11 met it; the row is added since, and
+`signoff run --only slack,electrical` on the same build with the new list gives both OPEN, so with the other 25
+checks the run would be SIGNOFF OPEN. What is missed:
 hold at FF by 35.8 ps (57 endpoints in `func`, 71 in `shift`) and at TT, 32 pins over the slew limit at SS (worst
 432.8 ps), clk_core insertion at SS (369.6 ps against 350), skew at SS and TT (88.3 and 80.8 ps against 80), and
 lanes 0 and 3 at SS 25.7 and 29.5 ps under the trunk plan (tolerance 25). Against run 11 (release 1.1, commit
