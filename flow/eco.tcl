@@ -70,6 +70,10 @@ proc try_flavour {cell vt which} {
   }
   return 1
 }
+# a top-level port's pin name has no cell part, and no cell to swap
+proc is_port {name} {
+  return [expr {[string first / $name] < 0}]
+}
 # one step slower (SLVT to LVT to RVT) while setup stays met, or faster (RVT to LVT to SLVT) while hold does
 proc step_flavour {cell direction} {
   if {![regexp {_ASAP7_75t_(SL|L|R)$} [[[sta::sta_to_db_inst $cell] getMaster] getName] -> vt]} {
@@ -110,8 +114,7 @@ puts "eco: hold, $hold_kept launch flops made RVT, [expr {$hold_tried - $hold_ke
 set hold_target 3.0
 set path_slowed 0
 for {set round 0} {$round < 6} {incr round} {
-  # the pins are listed before any is queried, since a query of a pin's clocks can free the paths
-  # (run 14: an abort in Path::prevArc while reading a path's points)
+  # every path's pins are listed before any pin is queried, since a query of a pin's clocks can free the paths
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target] {
     foreach point [get_property $path points] {
@@ -120,8 +123,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   set cells {}
   foreach pin $pins {
-    # a port belongs to the top level, not to a cell (run 14: output ports on failing hold paths)
-    if {[string first / [get_full_name $pin]] < 0} {
+    if {[is_port [get_full_name $pin]]} {
       continue
     }
     # a path's points can run back through the clock network, whose cells stay as they are
@@ -162,7 +164,7 @@ proc slew_violators {file} {
 set drivers {}
 foreach name [slew_violators [report_file eco_slew_before.txt]] {
   # a port's driver lies outside the block
-  if {[string first / $name] < 0} {
+  if {[is_port $name]} {
     continue
   }
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]

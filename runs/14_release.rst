@@ -142,7 +142,8 @@ The other regions are within 25 ps at SS (ingress -20.2, bank -24.8, mapper
 gated, SLVT 2.1%, and every clock gate enable is met at every corner (worst
 +2.3 ps at SS). Against the tree stage, the routed tree's latest sink rose
 from 358.8 to 369.6 ps and its earliest fell from 257.4 to 250.2 ps (mid
-arrival), while the region means fell by 4 to 43 ps: the placement
+arrival), while the region means fell by 3.4 to 18.7 ps (``6_cts`` against
+the routed database, lane 3 the most): the placement
 estimate with which the padding is judged does not hold after routing, and
 the skew's drift from tree stage to routed design (+15.2 ps) is larger than
 run 11's (+2.7 ps). Why the drift grew was not analysed.
