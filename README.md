@@ -28,7 +28,8 @@ lanes 0 and 3 at SS 25.7 and 29.5 ps under the trunk plan (tolerance 25). Agains
 389.6 to 369.6 ps, while hold at FF and TT and skew at TT and FF are worse: the routed tree drifts 15 ps of skew
 from its tree-stage estimate (run 11: 3 ps). Release 1.1 remains the last release; no release is made from run
 14. Figures below come from run 14 where the row says so and from earlier runs where named; commits after
-9861d98 change only documents.
+9861d98 change documents and, in 187386b, the repair stage's script without changing its choice (rerun on run
+14's routed database: the same 574 swaps).
 
 Runs 12 and 13, clean runs of 10e2215 and 851937b, did not reach a routed database: a machine stop cut off run 12,
 and run 13 was stopped in detailed routing to give the machine to run 14 (records `runs/12_interrupted.rst`,
