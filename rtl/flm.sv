@@ -160,6 +160,7 @@ module flm #(
   logic        enable_sync;
   logic        link_running;
   logic        link_idle;
+  logic        read_idle;
   logic        link_idle_q;
   logic        link_running_q;
   logic [1:0]  status_sync;
@@ -410,6 +411,7 @@ module flm #(
     .link_running         (link_running),
     .width                (width),
     .link_idle            (link_idle),
+    .read_idle            (read_idle),
     .ack_event            (ack_event),
     .nak_event            (nak_event),
     .timeout_event        (timeout_event),
@@ -443,7 +445,6 @@ module flm #(
   logic          advance;
   logic          push;
   logic          window_empty;
-  logic          read_idle;
 
   flm_mapper u_mapper (
     .clk             (clk_mapper),

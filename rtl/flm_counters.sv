@@ -102,8 +102,10 @@ module flm_counters (
     end
   end
 
+  // the reset clears the acknowledge but never loads the snapshot, so a value taken before a core reset holds
+  // through it while clk_cfg may still take it
   always_ff @(posedge clk) begin
-    if (snapshot_req_sync & ~snapshot_ack) begin
+    if (snapshot_req_sync & ~snapshot_ack & ~reset) begin
       snapshot_data <= selected;
     end
   end

@@ -33,6 +33,7 @@ module flm_replay_ctrl (
   output logic        link_running,
   output logic [1:0]  width,
   input  logic        link_idle,
+  input  logic        read_idle,
   output logic        ack_event,
   output logic        nak_event,
   output logic        timeout_event,
@@ -287,8 +288,10 @@ module flm_replay_ctrl (
   assign committed_next = committed_count + {1'b0, flit_committed} - {1'b0, first_send};
   assign write_slot_next = flit_start ? slot_after(write_slot) : write_slot;
   assign read_slot_next = send_take ? send_slot : read_slot;
-  // the mapper reads a flit over several cycles, so its slot is not rewritten before another take or an idle read side
-  assign read_busy_next = send_take | (read_busy & ~link_idle);
+  // the mapper reads a flit over several cycles, so its slot is not rewritten before another take or until the
+  // mapper has no flit active and no beat in flight; the read side's own idle ends the hold, since a partial
+  // lane word can keep the shifter window, and so link_idle, low with nothing left to push it out
+  assign read_busy_next = send_take | (read_busy & ~read_idle);
   assign link_on_next = (link_state_next != STOPPED) & ~start_link;
 
   // the full test reads the registered table, so a retire frees the slot one cycle late
