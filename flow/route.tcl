@@ -14,17 +14,29 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 global_connect
 check_placement -verbose
 
-# the router stops after 24 passes, since run 9 sat at two markers from its fourteenth pass on at about
-# four minutes a pass; the repair stage's route takes up what is left
-detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 24 -verbose 1
+# no later stage routes or checks the wires, so markers left by the router stop the flow here; the database
+# is kept under another name to be read
+file delete -force [report_file route_drc.rpt]
+detailed_route -output_drc [report_file route_drc.rpt] -verbose 1
 puts "detailed route done after [expr {[clock seconds] - $start}] s"
-save_stage 8_route
 
 check_antennas -report_file [report_file route_antenna.txt]
-set markers 0
-if {[file exists [report_file route_drc.rpt]]} {
-  set drc [open [report_file route_drc.rpt]]
-  set markers [regexp -all {violation type} [read $drc]]
-  close $drc
+if {![file exists [report_file route_drc.rpt]]} {
+  save_stage 8_route_unchecked
+  error "the router wrote no marker report"
 }
-puts "router markers left: $markers"
+set drc [open [report_file route_drc.rpt]]
+set markers [regexp -all {violation type} [read $drc]]
+close $drc
+set category [[ord::get_db_block] findMarkerCategory DRC]
+if {$category eq "NULL" || $category eq ""} {
+  save_stage 8_route_unchecked
+  error "the database holds no router marker category"
+}
+set database_markers [$category getMarkerCount]
+puts "router markers left: $markers in the report, $database_markers in the database"
+if {$markers != 0 || $database_markers != 0} {
+  save_stage 8_route_markers
+  error "detailed route left markers"
+}
+save_stage 8_route
