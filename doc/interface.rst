@@ -268,8 +268,8 @@ in flight at a time.
      - typically C4 to C8, never later than C12 while the core is out of reset
 
 A write has taken effect by its completing edge. ``cfg_rdata`` is meaningful
-only in the cycle in which ``cfg_ack`` is 1 for a read, and it is 0 after a cfg
-reset.
+only in the cycle in which ``cfg_ack`` is 1 for a read, and it is 0 from C4 of a
+cfg reset until a read completes.
 
 
 Link flit contents
@@ -281,7 +281,7 @@ section Link flit. Its fields are filled as follows.
 Each of beats 0 to 3 has an even slot (2\ *b*) and an odd slot (2\ *b* + 1), and
 beat 4 has slot 8. A port has a flit for a beat when its buffer holds one in the
 cycle in which that beat is built, and each port gives at most one flit a beat.
-A priority bit, set to port 0 by the core reset, chooses between the ports.
+A priority bit, set to port 0 by the core reset and kept across link starts, chooses between the ports.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +304,10 @@ The sequence number follows the replay rules. The piggybacked ack is the latest
 ``rl_rx_seq`` seen, and its valid bit is set if an ``rl_rx_seq_valid`` event has been
 seen since the link started. While the valid bit is 0 the ack field is 0, since
 the link start clears both. The NAK message carries the pending request. Both
-are taken when the flit's beat 0 is built. Which of two events close to that
-cycle a flit carries is free, but a later flit never carries an older value. A
+are taken when the flit's beat 0 is built. A flit carries the last event
+sampled at least two edges before its beat 0 is built, and beat 0 is built
+between the start of the second flit before it and its own start. A later flit
+never carries an older value. A
 replayed flit is bit-identical to its first transmission, including its
 piggybacked ack and NAK message. The flit type is 0.
 
@@ -376,7 +378,7 @@ The register port addresses 32-bit words. Bits not listed read 0.
    * - 0x01
      - STATUS
      - RO
-     - [0] link running (the link is not STOPPED). [1] link idle.
+     - [0] link running (the link is not STOPPED). [1] link idle, 0 from the first flit's start, within 20 clk_core cycles of the enable rise.
    * - 0x02
      - REPLAY_TIMEOUT
      - RW
@@ -488,11 +490,11 @@ flop goes metastable.
    * - Counter event during a counter read
      - The value returned is the count at one edge between the first sampling of the request and the completing edge.
    * - Link disable during traffic
-     - The link drains (rules 14 and 15). Every transaction flit accepted before the drain began is sent and acknowledged, the rest wait in the ingress buffers, and the lanes stop on a codeword and lane word boundary after a multiple of 12\ *W* flits.
+     - The link drains (rules 14 and 15). Every transaction flit that a link flit took before the drain began is sent and acknowledged. Those still in the ingress buffers, at most two a port, wait for the next enable. The the lanes stop on a codeword and lane word boundary after a multiple of 12\ *W* flits.
    * - Enable raised again during the drain
      - The drain completes, and the link restarts with sequence 0 once ``link_idle`` is set.
    * - Enable raised and lowered before the first flit starts
-     - The link stops at once with nothing sent, since 0 is a multiple of 12\ *W*.
+     - The link stops at once with nothing sent if no built flit carries a transaction flit, since 0 is a multiple of 12\ *W*. Otherwise it sends them and drains as for a disable.
    * - Width write while enabled
      - The enable bit takes the written value and the width keeps its old value.
    * - Width write during the drain
@@ -500,14 +502,14 @@ flop goes metastable.
    * - Enable with a width never written
      - Not allowed. The lane outputs are undefined.
    * - Core reset alone
-     - ``tlN_ready`` is 0 after E3 and stays 0 until at least E3 after the release. A transfer at E1 to E3 completes and its flit is lost with the contents of the buffers. ``phyK_valid`` is 0 after E4, whatever ``phyK_ready`` does, so a word can still be taken at E4 and the words not taken are lost. Acks and NAKs are not seen during the reset. The registers keep their values, and if enable is 1 the link restarts with sequence 0 after the reset.
+     - ``tlN_ready`` is 0 after E3, stays 0 until E3 after the release and follows its buffer from then on. A transfer at E1 to E3 completes and its flit is lost with the contents of the buffers. ``phyK_valid`` is 0 after E4, whatever ``phyK_ready`` does, so a word can still be taken at E4 and the words not taken are lost. Acks and NAKs are not seen during the reset. Those sampled from E4 after the release are. The registers keep their values, and if enable is 1 the link restarts with sequence 0 after the reset.
    * - Cfg reset alone
      - ``cfg_ack`` is 0 after C3 until the internal reset has ended, three edges after the release. An access acknowledged at C1 to C3 completes. A write that is not acknowledged may or may not have changed the width or timeout. CTRL enable is 0 after C3, so the link drains and stops. A counter read in flight is dropped.
    * - Both resets together
      - Each domain behaves as above and the counters clear. If the cfg pin falls no later than the core pin, the link stays stopped until enable is written. If it falls later, the core may restart the link before the enable clears, and the link then drains and stops as for a cfg reset alone. The resets may be released in either order, and an enable written while the core is still in reset starts the link after the core reset ends.
    * - Counter read and core reset
-     - The read completes after the core leaves reset, with either the value before the reset or a count from zero after it.
+     - The read completes during or after the reset, with either the value before the reset or a count from zero after it.
    * - Counter read and cfg reset
      - The read is dropped without an acknowledge. The next counter read waits for the core's acknowledge to fall.
    * - Access in the first cycle after a reset
-     - A transaction flit offered from the first cycle after the core release transfers at E4 after the release at the earliest. A register request presented from the first cycle after the cfg release completes normally once the internal reset has ended.
+     - A transaction flit offered from the first cycle after the core release transfers at E4 after the release at the earliest. A register request presented from the first cycle after the cfg release is first sampled at C4 after the release, so a plain access completes at C6.

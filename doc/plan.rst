@@ -289,9 +289,10 @@ matching slot from constants. The terms below are used in the rules.
 1. Replay slots 0 to 24 are used in order and wrap. The packer may start a new
    flit while fewer than 25 flits are stored and fewer than two built flits are
    unsent. No flit starts in the slot that the read side took last while that
-   slot's reads may still be in progress. That hold ends at the next take or when
-   ``link_idle`` is 1, since an ack of the newest flit during a replay of the
-   oldest can otherwise leave nothing to send and no slot to write.
+   slot's reads may still be in progress. That hold ends at the next take or
+   when the mapper has no flit active and no beat in flight. It never waits for
+   the lanes, because an ack of the newest flit during a replay of the oldest
+   can leave nothing to send while a partial lane word waits in the shifter.
 2. The first flit built after the link starts has sequence number 0, and each
    new flit takes the next number modulo 1,024. A replayed flit is sent
    bit-identical to its first transmission, with the same header.
@@ -323,9 +324,13 @@ matching slot from constants. The terms below are used in the rules.
    dropped if the window is empty.
 10. The replay timer counts clk_core cycles while the window is not empty, and
     keeps counting during a replay. It clears when an ack or NAK retires a flit
-    and when any rewind is taken. When it reaches REPLAY_TIMEOUT (not 0) a
-    rewind to the oldest window flit is made pending (TIMEOUTS + 1) and the
-    timer clears. An ack or NAK of the same cycle is applied first, so a cycle
+    and when any rewind is taken. The timer is 0 after the edge at which it
+    clears or at which a flit starts in an empty window, adds one at each later
+    edge while the window is not empty, and expires in the cycle in which it
+    equals REPLAY_TIMEOUT (not 0), so the rewind to the oldest window flit is
+    pending from the next edge (TIMEOUTS + 1) and the timer clears. An expiry in
+    the cycle in which a rewind is taken still makes a new rewind to the oldest
+    window flit pending. An ack or NAK of the same cycle is applied first, so a cycle
     in which a flit retires never expires the timer.
 11. When 25 flits are stored, the read side has started all of them since the
     last rewind taken, and no rewind is pending, a rewind to the oldest window
@@ -356,8 +361,11 @@ matching slot from constants. The terms below are used in the rules.
 15. DRAINING changes to STOPPED at a flit boundary of the read side when the
     count of flits started since the enable, replays included, is a multiple of
     12\ *W* and no stored flit carries a transaction flit. Acks, NAKs and the
-    timer keep working while draining. A link that never gets its transaction
-    flits acknowledged never stops.
+    timer keep working while draining. An ack reaches this condition from the
+    second edge after the edge that samples it. A flit started at the sampling
+    edge or the edge after it is sent, and if its start makes the count a
+    multiple of 12\ *W* the drain goes on to the next multiple. A link that
+    never gets its transaction flits acknowledged never stops.
 16. Once STOPPED, no flit starts, acks and NAKs are ignored (IGNORED + 1 each)
     and the timer is off. If ``enable_sync`` returns to 1 while draining, the
     link still drains to STOPPED and restarts by rule 13.
@@ -469,7 +477,8 @@ internal reset follows.
 A core reset alone stops the link, clears all replay state and every counter,
 and empties the lanes. The register values are kept, so if CTRL enable is 1 the
 link restarts with sequence 0 once the reset ends. A counter read in flight
-completes after the core leaves reset.
+completes during or after the reset, with either the value before the reset or
+a count from zero after it.
 
 A cfg reset alone clears CTRL enable, so the core drains and stops as for a
 disable. The width and timeout fields keep their values, and a counter read in
@@ -523,7 +532,8 @@ The core has a further condition. A snapshot acknowledge raised just before a
 core reset can still be on its way to clk_cfg, which takes it up to three
 clk_cfg cycles (15 clk_core cycles) later. After the reset the core answers the
 still-raised request again and reloads the snapshot, so the reset must outlast
-that path to avoid changing the snapshot while clk_cfg takes it. One more cycle
+that path to avoid changing the snapshot while clk_cfg takes it. The snapshot
+is never loaded during the reset itself. One more cycle
 covers the phase of the release.
 
 .. list-table::
