@@ -263,7 +263,7 @@ picture-routed: $(BUILD_DIR)/final.odb scripts/layout_picture_routed.tcl
 picture: $(BUILD_DIR)/5_repair.odb scripts/layout_picture.tcl
 	$(call run_openroad,scripts/layout_picture.tcl,picture)
 
-# replay protocol models, outside CI (rumur, about seven minutes)
+# replay protocol models, outside CI (rumur, about 13 minutes)
 model:
 	sh model/murphi/run.sh build/model
 

@@ -15,8 +15,8 @@ numbers modulo 8.
 ``make model`` runs both with rumur (``model/murphi/run.sh``). The generated C
 is compiled with ``-O2 -mcx16`` and checked on four threads. The script also
 replays every counterexample listed below with its rule switched off, and fails
-unless each one is found again. A missing rumur, a verifier that does not build
-or a run past five minutes is a failure.
+unless each one is reported again. A missing rumur, a verifier that does not
+build or a run past five minutes is a failure.
 
 
 Message model
@@ -71,9 +71,11 @@ flits started since the enable, the timer, and the output registers
 ``send_valid``, ``send_replay``, ``build_allowed`` and ``build_empty_only``. One
 rule is one clock cycle. It applies the registered ack and NAK with the ack
 first, retires, rewinds on a NAK, a timer expiry or a full window, moves the
-read pointer on a take and clamps it past retired flits, and computes every
-output register from the next state as the RTL does. ``build_allowed`` reads the
-registered table, so a retired slot frees one cycle late.
+read pointer on a take and clamps it past retired flits, ends the hold on the
+slot last taken at the next take or once the mapper's read of it is over, and
+computes every output register from the next state as the RTL does.
+``build_allowed`` reads the registered table, so a retired slot frees one cycle
+late.
 
 The packer builds whenever ``build_allowed`` is 1, taking one cycle to build and
 one more to commit, and writes the flit into the replay buffer model. The mapper
@@ -83,6 +85,13 @@ next cycle. The far end is that of the message model. Its acks and NAKs return
 on separate single-entry paths, so either can overtake the other, a newer ack
 replaces one still on its way, and a NAK can be lost. At each start the far end
 and the reverse link restart with the link.
+
+The lanes enter the model only through ``link_idle``. Messages of 514 symbols
+fill whole lane words of 24\ *W* symbols only in groups of 12\ *W*, and after
+any other count the tail of the last message waits in the shifter window until
+the next one completes its word. The model's stop unit of two flits stands for
+that group, so ``link_idle`` is 1 when no flit is being read or on the link and
+the count of flits started since the start is even.
 
 Every state is stored with the oldest flit at slot 0 and sequence number 0,
 since the rules use only differences of slots and of sequence numbers. The
@@ -106,7 +115,7 @@ one run with both settings took more than five minutes.
    * - Nothing lost at a stop
      - No flit discarded at a start carries a transaction.
    * - Way forward
-     - From every state the link can leave DRAINING with no transaction flit stored.
+     - From every state the link can leave DRAINING with no transaction flit stored, and can reach RUNNING again, so neither the drain nor the start's wait for ``link_idle`` can hang.
 
 
 Results
@@ -124,20 +133,20 @@ Results
    * - Message model
      -
      - 22,444,712
-     - 139 s
+     - 138 s
      - No error
    * - Pipeline model
      - REPLAY_TIMEOUT 2
      - 425,781
-     - 81 s
+     - 89 s
      - No error
    * - Pipeline model
      - Timer off
      - 581,976
-     - 101 s
+     - 114 s
      - No error
 
-The six counterexample replays each take under 90 s. With the timer off the
+The eight counterexample replays take at most 107 s each. With the timer off the
 pipeline still makes progress after a lost NAK, because the packer keeps
 building until the window is full and the full-window rewind then resends the
 oldest flit.
@@ -146,8 +155,8 @@ oldest flit.
 Findings
 ========
 
-Each counterexample below was found by a first version of a model and changed
-a rule. The bench case that covers it is given with it.
+Each counterexample below is what a model reports with its rule switched off.
+The bench case that covers it is given with it.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +181,14 @@ a rule. The bench case that covers it is given with it.
      - No flit starts in the slot last taken while its read can still be in progress.
      - Fill the window with acks withheld, then ack the oldest flit in each cycle of its replay, and check that every replayed flit arrives intact.
    * - With that hold lasting until the next take, an ack of the newest flit during the replay of the oldest retires the whole window. Nothing is left to send and the only write slot is held, so the link stops for good.
-     - The hold also ends when ``link_idle`` is 1.
-     - Fill the window with acks withheld, then ack only the newest flit during the replay of the oldest, and check that new flits follow.
+     - The hold also ends when the mapper has no flit active and no beat in flight (rule 1).
+     - As in the next row.
+   * - With that hold ending instead when ``link_idle`` is 1, the same ack hangs the link whenever the count of started flits, replays included, is not a multiple of 12\ *W* once the replayed flit has started. Its tail waits in the shifter window for a lane word that no later flit completes, so ``link_idle`` stays 0 and the hold never ends.
+     - The hold never waits for the lanes. Only the enable rise waits for ``link_idle`` (rules 1 and 13).
+     - Fill the window with acks withheld, then ack only the newest flit in each cycle of the oldest flit's replay, at each width, in the first replay pass and in a later one, and check that new flits follow within a bounded number of cycles.
+   * - The drain stops at a count of started flits that is not a multiple of 12\ *W*. The tail of the last flit stays in the shifter window, so ``link_idle`` never rises and the link cannot start again.
+     - The drain stops only at a multiple of 12\ *W* started flits, which leaves whole lane words (rule 15).
+     - Lower the enable at every residue of the count of started flits at x1 and at four residues at x2 and at x4, and check that the link stops and then starts again for the next case.
 
 
 Decisions
@@ -211,8 +226,15 @@ The pipeline model keeps 3 of the 25 slots, sequence numbers modulo 8 in place
 of 1,024, and a stop unit of 2 flits in place of 12\ *W*. In both the window
 stays below half the sequence space, which is what the compare relies on. The
 packer, mapper and link are shortened to one or two cycles each, so their
-relative timing is explored but not their real lengths. Acks are not lost
-outright, only replaced by newer ones. The timer runs with REPLAY_TIMEOUT 2 or
-off. The counters and event pulses, the piggybacked ack and NAK request levels,
-the width capture and the reset are not modelled. The short Verilator runs of
-the RTL and the top-level bench cover them.
+relative timing is explored but not their real lengths. The mapper's read of a
+flit, beats in flight included, is the two cycles after its take, and the hold
+on its slot ends once they are over. Of the lanes only the partial lane word described
+above is kept. Lane buffers, lane ready and the read-ahead limit are not
+modelled, and the far end takes a flit whole in the cycle after its take, even
+while its tail would still wait in the shifter window. The way-forward checks
+show that progress can always be made, not that it comes within a bound, which
+is the bench's to measure. Acks are not lost outright, only replaced by newer
+ones. The timer runs with REPLAY_TIMEOUT 2 or off. The counters and event
+pulses, the piggybacked ack and NAK request levels, the width capture and the
+reset are not modelled. The short Verilator runs of the RTL and the top-level
+bench cover them.

@@ -12,10 +12,12 @@ const
   TAKE_GAP: 2;
   READ_CYCLES: 2;
 
-  -- rules that the first runs showed to be needed; set one to false to replay its counterexample
+  -- rules with a known counterexample; flip one to replay it
   RESTART_WAITS_FOR_BUILD: true;
   BUILD_AVOIDS_READ_SLOT: true;
   READ_HOLD_ENDS_WHEN_IDLE: true;
+  READ_HOLD_WAITS_FOR_LINK_IDLE: false;
+  STOP_AT_WHOLE_WORDS: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -287,6 +289,8 @@ ruleset take: boolean; carry: boolean; delivery: delivery_t; ack_path: ack_path_
     transaction: boolean;
     commit: boolean;
     link_idle: boolean;
+    read_idle: boolean;
+    hold_ends: boolean;
     active: boolean;
     first_send: boolean;
     -- compare and select
@@ -335,7 +339,11 @@ ruleset take: boolean; carry: boolean; delivery: delivery_t; ack_path: ack_path_
       transaction := buffer[packer_slot].flit.transaction;
     end;
     commit := commit_due;
-    link_idle := wire_count = 0 & read_left = 0;
+    read_idle := read_left = 0;
+
+    -- only a whole stop unit of flits fills whole lane words, so after any other count of takes the
+    -- last flit's tail waits in the shifter window until the next flit completes its word
+    link_idle := read_idle & wire_count = 0 & started = 0;
     active := link != STOPPED;
     first_send := take & !send_replay;
     old_write_ptr := write_ptr;
@@ -389,7 +397,7 @@ ruleset take: boolean; carry: boolean; delivery: delivery_t; ack_path: ack_path_
         no_transaction := false;
       end;
     end;
-    stop := link = DRAINING & n_started = 0 & no_transaction;
+    stop := link = DRAINING & (!STOP_AT_WHOLE_WORDS | n_started = 0) & no_transaction;
     n_link := link;
     if restart then
       n_link := RUNNING;
@@ -444,7 +452,12 @@ ruleset take: boolean; carry: boolean; delivery: delivery_t; ack_path: ack_path_
     if read_busy then
       n_read_slot := read_slot;
     end;
-    n_read_busy := read_busy & !(READ_HOLD_ENDS_WHEN_IDLE & link_idle);
+    if READ_HOLD_WAITS_FOR_LINK_IDLE then
+      hold_ends := link_idle;
+    else
+      hold_ends := read_idle;
+    end;
+    n_read_busy := read_busy & !(READ_HOLD_ENDS_WHEN_IDLE & hold_ends);
     if take then
       n_read_slot := read_ptr;
       n_read_busy := true;
@@ -726,3 +739,6 @@ invariant "read pointer at the next new flit"
 
 liveness "drain ends and every transaction is acknowledged"
   link != DRAINING & forall s: slot_t do !(stored[s] & carries[s]) endforall;
+
+liveness "link starts again"
+  link = RUNNING;

@@ -73,5 +73,7 @@ check messages_stale_back replay_messages.m "ack or nak for a flit that was neve
 check pipeline_restart_in_build replay_pipeline.m "more committed than unsent flits" RESTART_WAITS_FOR_BUILD false
 check pipeline_read_slot_written replay_pipeline.m "slot rewritten while the mapper reads it" BUILD_AVOIDS_READ_SLOT false
 check pipeline_read_hold replay_pipeline.m "drain ends and every transaction is acknowledged" READ_HOLD_ENDS_WHEN_IDLE false TIMEOUT_SETTING 0
+check pipeline_read_hold_lanes replay_pipeline.m "drain ends and every transaction is acknowledged" READ_HOLD_WAITS_FOR_LINK_IDLE true TIMEOUT_SETTING 0
+check pipeline_stop_in_word replay_pipeline.m "link starts again" STOP_AT_WHOLE_WORDS false
 
 exit $status

@@ -105,7 +105,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make four-state` | the four-state reset run on the RTL and on two broken copies |
 | `make congestion` | a trial global route with an overflow map |
 | `make picture` | the layout picture above |
-| `make model` | the two Murphi models of the replay protocol (about seven minutes) |
+| `make model` | the two Murphi models of the replay protocol (about 13 minutes) |
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
