@@ -110,4 +110,23 @@ module flm_counters (
     end
   end
 
+  // the snapshot holds from the acknowledge's rise until the request falls, through a core reset; only the
+  // load after the reset ends may change it
+  logic reset_q;
+  logic snapshot_held;
+  logic snapshot_hold;
+  logic [31:0] snapshot_before;
+
+  assign snapshot_hold = snapshot_req_sync & (snapshot_ack | snapshot_held) & ~(reset_q & ~reset);
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+    snapshot_held <= snapshot_hold;
+    snapshot_before <= snapshot_data;
+    if (snapshot_held) begin
+      assert (snapshot_data == snapshot_before)
+        else $error("counter snapshot changed from %0d to %0d while the request is high", snapshot_before, snapshot_data);
+    end
+  end
+
 endmodule

@@ -19,6 +19,12 @@ module flm_tb;
   localparam int CFG_ACK_LOW_EDGES = 3;
   localparam int PLAIN_ACK_EDGE = 2;
   localparam int COUNTER_ACK_LAST_EDGE = 12;
+  localparam real REQUIRED_X1_CYCLES_PER_FLIT = 25.6;
+  localparam int PACKER_CYCLES_PER_FLIT = 5;
+  localparam int BEATS_IN_FLIGHT = 4;
+  localparam int COMMIT_CYCLES = 3;
+  localparam int NAK_LATENCY_LIMIT = 12;
+  localparam int START_TO_LANE_EDGES = 6;
 
   // NAK latency runs from the edge that samples rl_nak_valid to the edge that loads the
   // first symbol of the replayed flit into a lane output register
@@ -48,6 +54,7 @@ module flm_tb;
   localparam int TIMER_SLACK_CYCLES = 16;
   localparam int COUNTER_EDGE_SLACK = 3;
   localparam int CFG_ACK_GIVE_UP = 60;
+  localparam int COUNT_AHEAD_OF_RESET = 20;
   localparam int ERROR_LIMIT = 30;
 
   // ports
@@ -131,6 +138,7 @@ module flm_tb;
 
   // clocks
   real core_period_ns = 1.0;
+  localparam real CFG_HALF_PERIOD_NS = 2.5;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -141,7 +149,7 @@ module flm_tb;
   // clk_cfg starts off the clk_core grid so that no edges of the two domains coincide
   initial begin
     #1.3;
-    forever #2.5 clk_cfg = ~clk_cfg;
+    forever #(CFG_HALF_PERIOD_NS) clk_cfg = ~clk_cfg;
   end
 
   longint core_cycle = 0;
@@ -268,6 +276,8 @@ module flm_tb;
   longint lane_words_taken [4] = '{default: 0};
   longint progress_edges [$];
   longint last_rewind_edge = 0;
+  longint newest_first_edge = 0;
+  longint started_index = -1;
 
   // rewinds asked for by NAKs
   longint rewind_targets [$];
@@ -294,6 +304,8 @@ module flm_tb;
   int lane_offset [4] = '{default: 0};
   longint message_starts = 0;
   longint last_start_edge = 0;
+  longint watched_start = -1;
+  longint watched_start_edge = -1;
   longint total_messages = 0;
   bit capture_words = 0;
   logic [239:0] captured [4][$];
@@ -421,6 +433,7 @@ module flm_tb;
     progress_edges.delete();
     note_progress(core_cycle);
     last_rewind_edge = core_cycle;
+    started_index = -1;
   endfunction
 
   function automatic void flush_stream();
@@ -469,9 +482,9 @@ module flm_tb;
     awaiting_replay = -1;
   endfunction
 
-  // window bookkeeping for acks and NAKs sent
+  // window bookkeeping for acks and NAKs sent, with a flit known to be started counted before it arrives
   function automatic longint window_index(logic [9:0] seq);
-    for (longint index = highest_index; index >= floor_index && index >= 0; index--)
+    for (longint index = started_index > highest_index ? started_index : highest_index; index >= floor_index && index >= 0; index--)
       if (index % SEQUENCE_MODULUS == seq)
         return index;
     return -1;
@@ -751,6 +764,7 @@ module flm_tb;
       check_new_flit(flit, index);
       stored_flit[index] = flit;
       highest_index = index;
+      newest_first_edge = message_first_edge;
       if (stored_flit.exists(index - 4 * WINDOW_FLITS))
         stored_flit.delete(index - 4 * WINDOW_FLITS);
     end
@@ -774,6 +788,8 @@ module flm_tb;
         message_first_edge = lane_edges[lane][0];
         message_starts++;
         last_start_edge = message_first_edge;
+        if (message_starts == watched_start)
+          watched_start_edge = message_first_edge;
       end
       message[10 * message_symbol +: 10] = lane_words[lane][0][10 * lane_offset[lane] +: 10];
       lane_offset[lane]++;
@@ -822,6 +838,7 @@ module flm_tb;
 
   bit test_ack_request = 0;
   logic [9:0] test_ack_seq = '0;
+  longint test_ack_edge = 0;
   bit test_nak_request = 0;
   logic [9:0] test_nak_seq = '0;
   bit test_nak_measure = 0;
@@ -1015,7 +1032,7 @@ module flm_tb;
     rl_rx_nak_seq = 10'($urandom);
     if (!core_checks || !rst_core_n || core_rise_edges < 4)
       return;
-    if (test_ack_request) begin
+    if (test_ack_request && core_cycle + 1 >= test_ack_edge) begin
       rl_ack_valid = 1'b1;
       rl_ack_seq = test_ack_seq;
       model_ack(test_ack_seq);
@@ -1085,6 +1102,9 @@ module flm_tb;
   bit cfg_core_reset_seen = 0;
   bit cfg_after_reset = 0;
   longint cfg_complete_core = 0;
+  realtime cfg_complete_time = 0;
+  realtime core_pin_fall_time = 0;
+  realtime core_pin_rise_time = 0;
   event cfg_event;
 
   function automatic bit counter_address(logic [5:0] addr);
@@ -1166,6 +1186,7 @@ module flm_tb;
           cfg_completing = 1;
           cfg_rdata_cleared = 0;
           cfg_complete_core = core_cycle;
+          cfg_complete_time = $realtime + CFG_HALF_PERIOD_NS;
           -> cfg_event;
         end
       end else if (cfg_active) begin
@@ -1268,6 +1289,7 @@ module flm_tb;
     @(posedge clk_core);
     #(core_period_ns / 4.0);
     rst_core_n = 1'b0;
+    core_pin_fall_time = $realtime;
   endtask
 
   task automatic core_release_when(int edges);
@@ -1278,6 +1300,7 @@ module flm_tb;
         break;
     end
     rst_core_n = 1'b1;
+    core_pin_rise_time = $realtime;
   endtask
 
   task automatic core_reset_pulse(int cycles);
@@ -1842,6 +1865,121 @@ module flm_tb;
     finish_test();
   endtask
 
+  // the lane word group that holds the first symbol of message m of the epoch
+  function automatic longint message_group(longint m, int lanes);
+    return (MESSAGE_SYMBOLS * m) / (WORD_SYMBOLS * lanes);
+  endfunction
+
+  // an ack that empties the window during the replay of the oldest flit leaves the next flit to be built in
+  // that flit's slot, so the first new flit waits for the read of the replay (one flit time at the required
+  // rate, then its beats in flight), its own build and commit, and its start on the read side, which the NAK
+  // latency limit covers
+  function automatic int new_flit_bound(int lanes);
+    return int'($ceil(REQUIRED_X1_CYCLES_PER_FLIT / lanes)) + BEATS_IN_FLIGHT + PACKER_CYCLES_PER_FLIT + COMMIT_CYCLES
+           + NAK_LATENCY_LIMIT;
+  endfunction
+
+  // acks withheld until the window is full, then one ack of the newest flit sampled offset cycles from the
+  // edge that loads its first symbol, in its first transmission (pass 0) or its first replay (pass 1)
+  task automatic late_ack_of_newest(int width, int pass, int offset, inout longint longest);
+    int lanes;
+    int bound;
+    longint base;
+    longint newest;
+    longint newest_message;
+    longint reference_edge;
+    longint expected_edge;
+    longint ack_edge;
+    longint deadline;
+    string transmission;
+    string where;
+    lanes = lanes_of(width);
+    bound = new_flit_bound(lanes);
+    newest = WINDOW_FLITS - 1;
+    newest_message = newest + WINDOW_FLITS * pass;
+    if (pass == 0)
+      transmission = "first transmission";
+    else
+      transmission = "first replay";
+    where = $sformatf("x%0d, ack of flit %0d sampled %0d cycles from the first symbol of its %s", lanes, newest, offset, transmission);
+    link_start(width, 0);
+    ack_enable = 0;
+    ack_due.delete();
+    ack_indexes.delete();
+    base = message_starts;
+    watched_start = base + newest_message + 1;
+    watched_start_edge = -1;
+
+    // the stream runs a lane word group a cycle, so the first symbol of the newest flit is timed from an
+    // earlier message start
+    deadline = core_cycle + 400 + 2 * newest_message * bound;
+    while (message_starts < base + newest_message - 1) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail($sformatf("%s: the window was not sent within %0d cycles", where, 400 + 2 * newest_message * bound));
+        return;
+      end
+    end
+    reference_edge = last_start_edge;
+    expected_edge = reference_edge + message_group(newest_message, lanes) - message_group(newest_message - 2, lanes);
+    ack_edge = expected_edge + offset;
+
+    if (pass == 0)
+      started_index = newest;
+    test_ack_seq = 10'(newest);
+    test_ack_edge = ack_edge;
+    test_ack_request = 1;
+    while (test_ack_request)
+      @(posedge clk_core);
+    test_ack_edge = 0;
+
+    step("new flits follow, after the flit in progress");
+    deadline = ack_edge + bound + message_group(1, lanes) + 2;
+    while ((highest_index <= newest || watched_start_edge < 0) && core_cycle <= deadline)
+      @(posedge clk_core);
+    if (watched_start_edge != expected_edge)
+      fail($sformatf("%s: the first symbol of flit %0d was loaded at edge %0d, not at edge %0d as a lane word group a cycle gives",
+                     where, newest, watched_start_edge, expected_edge));
+    if (highest_index <= newest) begin
+      fail($sformatf("%s: no new flit reached the lanes within %0d cycles of the ack (bound %0d)", where, deadline - ack_edge, bound));
+
+      // only a core reset clears a hung read side
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_flits(2, 400);
+    end else begin
+      if (highest_index != newest + 1)
+        fail($sformatf("%s: flit %0d is the first new flit after the ack, not flit %0d", where, highest_index, newest + 1));
+      if (newest_first_edge - ack_edge > bound)
+        fail($sformatf("%s: the first new flit reached the lanes %0d cycles after the ack, more than %0d", where, newest_first_edge - ack_edge, bound));
+      if (newest_first_edge - ack_edge > longest)
+        longest = newest_first_edge - ack_edge;
+      wait_flits(3, 3 * bound);
+    end
+    watched_start = -1;
+    ack_enable = 1;
+    link_stop();
+  endtask
+
+  task automatic late_ack_sweep(int width);
+    int lanes;
+    int first;
+    int last;
+    longint longest;
+    lanes = lanes_of(width);
+    for (int pass = 0; pass < 2; pass++) begin
+      longest = 0;
+      // from the ack's sampling edge the compare is an edge later, and the read side starts a flit at least
+      // START_TO_LANE_EDGES before its first symbol reaches a lane, so the newest flit is already started
+      first = 2 - START_TO_LANE_EDGES;
+      last = int'(message_group(WINDOW_FLITS + 1, lanes) - message_group(WINDOW_FLITS - 1, lanes)) + 1;
+      for (int offset = first; offset <= last; offset++)
+        late_ack_of_newest(width, pass, offset, longest);
+      note($sformatf("x%0d late ack of the newest flit in pass %0d at offsets %0d to %0d: first new flit at most %0d cycles after the ack, bound %0d",
+                     lanes, pass, first, last, longest, new_flit_bound(lanes)));
+    end
+    check_counters($sformatf("late acks at x%0d", lanes));
+  endtask
+
   task automatic run_replay();
     longint replays;
     longint newest;
@@ -1952,6 +2090,12 @@ module flm_tb;
     wait_flits(10, 400);
     link_stop();
     check_counters("timer at x1");
+
+    step("an ack of the newest flit in each cycle around the replay of the oldest, the window full");
+    source_percent = '{20, 20};
+    for (int width = WIDTH_X4; width >= WIDTH_X1; width--)
+      late_ack_sweep(width);
+    source_percent = '{50, 50};
 
     link_start(WIDTH_X4, 0);
     wait_flits(20, 400);
@@ -2236,6 +2380,7 @@ module flm_tb;
     logic [31:0] base;
     logic [31:0] expected;
     bit dropped;
+    bit during_reset;
     longint start;
     longint duration;
     start = core_cycle;
@@ -2263,10 +2408,16 @@ module flm_tb;
           endcase
         end
       join
+      // a count from zero exists only once the core is out of reset, so a read that completes while the
+      // core pin is low must return the value from before the reset
+      during_reset = kind != 1 && cfg_complete_time > core_pin_fall_time && cfg_complete_time < core_pin_rise_time;
       if (kind == 0 && dropped)
         fail($sformatf("counter read cut by a core reset %0d cycles into it was not acknowledged", k));
-      else if (!dropped && value != expected && (kind == 1 || value != 0))
-        fail($sformatf("counter read cut by a reset %0d cycles into it returned %0d, expected %0d%s", k, value, expected, kind == 1 ? "" : " or 0"));
+      else if (!dropped && value != expected && (kind == 1 || during_reset))
+        fail($sformatf("counter read cut by a reset %0d cycles into it returned %0d, expected %0d%s", k, value, expected,
+                       during_reset ? " as it completed during the core reset" : ""));
+      else if (!dropped && value != expected && value != 0)
+        fail($sformatf("counter read cut by a reset %0d cycles into it returned %0d, expected %0d or 0", k, value, expected));
       base = kind == 1 ? expected : 0;
       if (kind != 0) begin
         // the next read is presented in the first cycle after the release
@@ -2285,6 +2436,52 @@ module flm_tb;
         expect_reg(REG_IGNORED, 32'h0, "IGNORED after a core reset");
       end
       wait_core(10);
+    end
+  endtask
+
+  // a TL0_FLITS read during x4 traffic cut by a core reset of minimum length in each cycle of the read
+  task automatic counter_read_in_traffic_under_core_reset();
+    logic [31:0] value;
+    bit dropped;
+    bit after_reset;
+    longint start;
+    longint duration;
+    longint deadline;
+    longint low;
+    longint high;
+    start = core_cycle;
+    check_counter_in_traffic(0);
+    duration = core_cycle - start;
+    for (int k = 0; k <= duration + 6; k++) begin
+      wait_core(2);
+      deadline = core_cycle + 400;
+      while (accepted[0] < COUNT_AHEAD_OF_RESET) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail($sformatf("port 0 transferred %0d flits in the 400 cycles after a core reset", accepted[0]));
+          break;
+        end
+      end
+      post_command(0, REG_TL0_FLITS, 32'h0);
+      wait (!cfg_command);
+      low = accepted_history[0][(core_cycle - COUNTER_EDGE_SLACK) % 16];
+      fork
+        wait_command(value, dropped);
+        begin
+          wait_core(k);
+          core_fall();
+          core_release_when(CORE_RESET_CYCLES);
+          high = accepted[0];
+        end
+      join
+
+      // a count from zero exists only once the core is out of reset
+      after_reset = cfg_complete_time > core_pin_rise_time;
+      if (dropped)
+        fail($sformatf("TL0_FLITS read cut by a core reset %0d cycles into it was not acknowledged", k));
+      else if ((value < 32'(low) || value > 32'(high)) && !(after_reset && value <= 32'(accepted[0])))
+        fail($sformatf("TL0_FLITS read cut by a core reset %0d cycles into it returned %0d, neither one of the %0d to %0d transferred before the reset%s",
+                       k, value, low, high, after_reset ? $sformatf(" nor a count from zero up to %0d", accepted[0]) : ", and it completed before the core left reset"));
     end
   endtask
 
@@ -2389,8 +2586,11 @@ module flm_tb;
     wait_core(10);
     counter_read_under_reset(0, 1);
 
+    step("a counter read during traffic cut by the core reset in each of its cycles");
     source_mode = '{default: SOURCE_ALWAYS};
     link_start(WIDTH_X4, 0);
+    wait_flits(10, 400);
+    counter_read_in_traffic_under_core_reset();
     wait_flits(10, 400);
     finish_test();
   endtask
@@ -2553,7 +2753,7 @@ module flm_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     verbose = $test$plusargs("verbose");
-    watchdog_us = test_name == "drain" ? 150 : 80;
+    watchdog_us = test_name == "drain" ? 150 : test_name == "replay" ? 400 : 80;
     fork
       begin
         #(watchdog_us * 1000.0);
