@@ -163,6 +163,17 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 60,683
      - ``14_release.rst``
 
+   * - 15
+     - replay read hold and snapshot repairs, a55e93b (flow e031882)
+     - release run: clean ``make signoff`` of e031882, moved to a55e93b during detailed routing (no flow change, netlist byte-identical); routed, signed off with SIGNOFF FAIL (SIGNOFF OPEN with the pending list of 74bd8fb)
+     - -4.0 (sign-off, SS, an input port path; -92.5 before the repair stage)
+     - -15.2
+     - -12.4 (FF, func), -45.0 (FF, shift), -15.7 (TT, shift); 939 delay cells at the tree stage
+     - 0
+     - 0 router markers after 33 passes; drc, lvs and routing checks pass
+     - 60,728
+     - ``15_release.rst``
+
 Before run 11, two clean starts of its flow were stopped at global route, one
 with a 20 ps hold margin at global route and one with 20 ps at the tree stage;
 the run 11 record gives both, with why the margins went back to 5 and 10 ps.

@@ -8,36 +8,36 @@ one, two or four 240-bit PHY lanes. It is built flat as the block `flm` on ASAP7
 
 ![routed layout of flm](runs/flm_routed.png)
 
-The routed layout of run 14 (389.7 x 79.9 um, M2 to M7, supply grid and fillers hidden). The sixteen SRAMs stand
+The routed layout of run 15 (389.7 x 79.9 um, M2 to M7, supply grid and fillers hidden). The sixteen SRAMs stand
 in one row in eight pin-facing pairs, four each side of the shifter at the center; M6 (blue) carries most long
 horizontal wiring. `runs/flm_place.png` is the placement density of run 5.
 
-**The design is not signed off.** The latest run to sign-off is run 14 (record `runs/14_release.rst`): a clean
-checkout with an empty `build/`, `make grt` at commit ff24cf7 and then `make signoff` at 693dfd3, which changes
-only global route; its repair stage on the routed database stopped twice on script faults and was rerun from the
-same routed database after each fix, so its result is that of the flow of commit 9861d98. Its detailed route
-cleared every marker in twenty passes (3 h 00 min on ten threads). Its whole `signoff run` ends in SIGNOFF FAIL:
-25 checks pass, electrical is open on its pending row, and slack fails on hold at TT (-17.4 ps, 13 endpoints in
-`func`, 18 in `shift`), which had no pending row since run 11 met it; the row is added since, and
-`signoff run --only slack,electrical` on the same build with the new list gives both OPEN, so with the other 25
-checks the run would be SIGNOFF OPEN. What is missed:
-hold at FF by 35.8 ps (57 endpoints in `func`, 71 in `shift`) and at TT, 32 pins over the slew limit at SS (worst
-432.8 ps), clk_core insertion at SS (369.6 ps against 350), skew at SS and TT (88.3 and 80.8 ps against 80), and
-lanes 0 and 3 at SS 25.7 and 29.5 ps under the trunk plan (tolerance 25). Against run 11 (release 1.1, commit
-0af3834, the earlier release run) setup stays met (+0.28 ps), slew falls from 352 to 32 pins and insertion from
-389.6 to 369.6 ps, while hold at FF and TT and skew at TT and FF are worse: the routed tree drifts 15 ps of skew
-from its tree-stage estimate (run 11: 3 ps). Release 1.1 remains the last release; no release is made from run
-14. Figures below come from run 14 where the row says so and from earlier runs where named; commits after
-9861d98 change documents and, in 187386b, the repair stage's script without changing its choice (rerun on run
-14's routed database: the same 574 swaps).
+**The design is not signed off.** The latest run to sign-off is run 15 (record `runs/15_release.rst`): a clean
+checkout of e031882 with an empty `build/` and `make signoff`, moved during detailed routing to a55e93b, which
+changes no flow script and synthesises to a byte-identical netlist, so its result is that of `make signoff` at
+a55e93b. It lays out the replay read hold that ends when the mapper is idle and the counter snapshot that holds
+through a core reset (cb1a508). Its detailed route cleared every marker in 33 passes (3 h 43 min on ten threads);
+the route stage now fails when markers are left. Its whole `signoff run` ends in SIGNOFF FAIL: 25 checks pass, electrical is open on its pending row, and slack
+fails on two misses that had no pending row; with rows for them added (74bd8fb), `signoff run --only
+slack,electrical` on the same build gives both OPEN, so with the other 25 checks the run would be SIGNOFF OPEN.
+What is missed: setup at SS by 4.0 ps on 10 input port paths, hold at FF by 12.4 ps in `func` and 45.0 ps in
+`shift`, hold at TT in `shift` by 15.7 ps, `cfg_ack` output hold in `shift` by 17.9 ps at FF, 51 pins over the slew
+limit at SS (worst 368.5 ps), clk_core insertion at SS (366.0 ps against 350), and lanes 0 and 1 under the trunk
+plan (51.6 and 26.2 ps at SS against 25). Against run 14, skew now meets its target at every corner (72.6, 69.4
+and 71.0 ps) and hold in `func` improved (-35.8 to -12.4 ps at FF), while setup at SS, hold in `shift` and the
+`cfg_ack` output hold are new misses: in `shift` the clk_cfg tree stays 24 ps ahead of the clk_core tree, and the
+replay controller's configuration flops, the tree's latest sinks, sit at the east edge. Release 1.1 (run 11,
+commit 0af3834) remains the last release; no release is made from run 15. Figures below come from run 15 where
+the row says so and from earlier runs where named.
 
-Runs 12 and 13, clean runs of 10e2215 and 851937b, did not reach a routed database: a machine stop cut off run 12,
-and run 13 was stopped in detailed routing to give the machine to run 14 (records `runs/12_interrupted.rst`,
-`runs/13_padding.rst`). The flow commits since release 1.1: b8f5174 holds the tree's ungated stage buffers in
-place, 10e2215 repairs slew with a margin and the nets held constant by case analysis at global route, cecb564
-adds hold and slew swaps to the repair stage on the routed database, ff24cf7 keeps the tree's delay padding from
-raising the insertion, 693dfd3 ends global route with threshold swaps for setup, and 64aae95 and 9861d98 fix two
-faults of the repair stage that run 14 met.
+Run 14 (record `runs/14_release.rst`) was the release run before; runs 12 and 13 did not reach a routed database
+(records `runs/12_interrupted.rst`, `runs/13_padding.rst`). The flow commits since release 1.1: b8f5174 holds the
+tree's ungated stage buffers in place, 10e2215 repairs slew with a margin and the nets held constant by case
+analysis at global route, cecb564 adds hold and slew swaps to the repair stage on the routed database, ff24cf7
+keeps the tree's delay padding from raising the insertion, 693dfd3 ends global route with threshold swaps for
+setup, 64aae95, 9861d98 and 187386b fix and tidy the repair stage, and e031882 makes the route stage fail on
+router markers (run 15 needed 33 passes; after the 24th, where the stage used to stop the router, six were
+left).
 
 ## Targets
 
@@ -48,29 +48,29 @@ faults of the repair stage that run 14 met.
 | Same at x1 | at most 25.6 | 21.42 | bench `+test=rate_x1` |
 | NAK to first replayed symbol, NAK at a flit boundary | at most 12 cycles | 8 (each width) | bench `+test=nak` |
 | NAK to first replayed symbol, worst phase | none (contention) | 29 (x1) | bench `+test=nak` |
-| Setup at SS with OCV | no negative slack at sign-off | met, +0.28 ps (-131.1 ps before the repair stage; run 11: +0.06 ps; run 8: -179 ps) | sign-off, run 14 |
-| Hold at SS, TT and FF | no negative slack | func: met, -17.4 ps (13 endpoints), -35.8 ps (57); shift: met, -17.4 ps (18), -35.8 ps (71) (run 11: met, met, -0.8 ps in func; met, met, -3.2 ps in shift) | sign-off, run 14, open |
-| Electrical (slew, capacitance) | within Liberty and 320 ps | 32 pins over at SS (3 at TT, 14 at FF), worst 432.8 ps; capacitance met (run 11: 352 pins, worst 577 ps; run 10: 1,737, worst 5.16 ns) | sign-off, run 14, open |
-| clk_core insertion, port to every flop and SRAM clock pin | at most 350 ps | 369.6 ps SS, 300.2 ps TT, 267.1 ps FF; 358.8 ps at SS at the tree stage (run 11: 389.6, 305.8, 262.4) | `make clock-targets-final`, run 14, missed at SS |
-| clk_core skew | at most 80 ps | 88.3 ps SS, 80.8 ps TT, 78.9 ps FF; 73.1 ps at SS at the tree stage (run 11: 87.6, 71.0, 61.3) | `make clock-targets-final`, run 14, missed at SS and TT |
-| Each region's latency against the trunk plan | within 25 ps | -29.5 to -20.2 ps at SS (lane 3 -29.5, lane 0 -25.7), -21.1 to -7.2 ps at FF (run 11: -23.1 to +5.8 at SS) | `make clock-targets-final`, run 14, missed at SS |
-| Regional gate enables meet setup in `func` | all | all met at SS, TT and FF (worst 500.5 ps); local gates: none below zero, worst +2.3 ps at SS | `make clock-targets-final`, run 14 |
-| clk_core flops behind a regional or local gate | at least 85% | 96.5% (13,463 of 13,945), 1,179 gates | `make clock-targets-final`, run 14 |
-| SLVT share of instances | at most 32% | 2.1% (1,592 of 74,442 standard cells, the clock path and timing repair) | `make clock-targets-final`, run 14 |
-| Clock pin slew at TT, port registers within 50 ps of their mean | 60 ps, 50 ps | 54.9 ps worst clock pin slew; every port register within 50 ps, clk_core within 38.8 ps at SS (run 11: 49.1 ps, 41.4 ps) | sign-off `clocks`, run 14, met |
-| SRAM input hold at FF | no negative slack | +3.2 ps, none below 0 (extracted; run 11: +0.3 ps) | `make sram-hold-final`, run 14 |
-| Global route overflow | none before detailed routing | 0 (M2 54%, M3 42%, M4 50%, M5 20%, M6 45%, M7 3.4%) | run 14 |
-| Static IR drop per rail, 2.5 mW a SRAM | at most 2% | 1.30% VDD (9.1 mV), 1.20% VSS; run 8: 2.30%, 2.42% | sign-off, run 14 |
+| Setup at SS with OCV | no negative slack at sign-off | -4.0 ps on 10 input port paths (tl1_data into u_ingress1); -92.5 ps before the repair stage, +0.39 ps in the flow's own final report (run 14: +0.28 ps) | sign-off, run 15, open |
+| Hold at SS, TT and FF | no negative slack | func: met, met, -12.4 ps (9 endpoints); shift: met, -15.7 ps (1), -45.0 ps (33); `cfg_ack` output hold in shift -4.2 ps at TT, -17.9 ps at FF (run 14: func met, -17.4, -35.8; shift met, -17.4, -35.8) | sign-off, run 15, open |
+| Electrical (slew, capacitance) | within Liberty and 320 ps | 51 pins over at SS (19 at TT, 26 at FF), worst 368.5 ps; capacitance met (run 14: 32 pins, worst 432.8 ps; run 11: 352, worst 577 ps) | sign-off, run 15, open |
+| clk_core insertion, port to every flop and SRAM clock pin | at most 350 ps | 366.0 ps SS, 297.5 ps TT, 263.1 ps FF; 354.2 ps at SS at the tree stage (run 14: 369.6, 300.2, 267.1) | `make clock-targets-final`, run 15, missed at SS |
+| clk_core skew | at most 80 ps | 72.6 ps SS, 69.4 ps TT, 71.0 ps FF; 54.8 ps at SS at the tree stage (run 14: 88.3, 80.8, 78.9) | `make clock-targets-final`, run 15, met |
+| Each region's latency against the trunk plan | within 25 ps | -51.6 to -2.3 ps at SS (lane 0 -51.6, lane 1 -26.2), -31.6 to +0.3 ps at FF (lane 0 -31.6) (run 14: -29.5 to -20.2 at SS) | `make clock-targets-final`, run 15, missed at SS and FF |
+| Regional gate enables meet setup in `func` | all | all met at SS, TT and FF; local gates: none below zero, worst +14.8 ps at SS | `make clock-targets-final`, run 15 |
+| clk_core flops behind a regional or local gate | at least 85% | 96.5% (13,463 of 13,945), 1,228 gates | `make clock-targets-final`, run 15 |
+| SLVT share of instances | at most 32% | 2.2% (1,620 of 73,951 standard cells, the clock path and timing repair) | `make clock-targets-final`, run 15 |
+| Clock pin slew at TT, port registers within 50 ps of their mean | 60 ps, 50 ps | 50.1 ps worst clock pin slew; every port register within 50 ps, clk_core within 33.2 ps at SS (run 14: 54.9 ps, 38.8 ps) | sign-off `clocks`, run 15, met |
+| SRAM input hold at FF | no negative slack | +6.4 ps, none below 0 (extracted; run 14: +3.2 ps) | `make sram-hold-final`, run 15 |
+| Global route overflow | none before detailed routing | 0 (M2 54%, M3 42%, M4 50%, M5 19%, M6 45%, M7 3.3%) | run 15 |
+| Static IR drop per rail, 2.5 mW a SRAM | at most 2% | 1.30% VDD (9.1 mV), 1.20% VSS; run 8: 2.30%, 2.42% | sign-off, run 15 |
 | Starting utilization | 52% | 52.6% at the floorplan | run 10 |
 | Die area goal | at most 31,142 um2 | 31,141.9 um2 (389.664 x 79.920 um) | sign-off `goals` |
 | Outline | about 5:1 | 389.7 x 79.9 um (4.88) | run 10 |
-| Cell count | about 61,000 synthesised, about 68,800 placed before the tree | 60,683 synthesised, 74,442 standard cells placed and routed (utilization 58%, cell area 12,303 um2) | sign-off `size` and `make clock-targets-final`, run 14 |
+| Cell count | about 61,000 synthesised, about 68,800 placed before the tree | 60,728 synthesised, 73,951 standard cells placed and routed (55,790 by the size check, buffers and ties aside) | sign-off `size` and `make clock-targets-final`, run 15 |
 | Signal layers | M1 to M7 | M2 to M7 for signals, trunk nets on M6 and M7, M8 and M9 for supplies only | run 10 |
-| Scan chains | 16, chain 0 clk_cfg only | 59 + 15 chains of 929 or 930, all shift through on the routed netlist | `make chain-shift-final` |
-| Detailed routing | no marker | 0 after 20 passes (3 h 00 min on ten threads; run 11: 10 passes, 2 h 35 min) | run 14 |
-| Routing, drc and lvs checks | pass | pass (drc deck on 63 of 312 windows) | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 more in control logic | 100% and 100% | `signoff run --only mutants` |
-| RTL lines and branches covered by the bench | 90% each | 100% and 99.3% (266 of 268) | `signoff run --only coverage` |
+| Scan chains | 16, chain 0 clk_cfg only | 59 + 15 chains of 929 or 930, all shift through on the routed netlist | `make chain-shift-final`, run 15 |
+| Detailed routing | no marker | 0 after 33 passes (3 h 43 min on ten threads; run 14: 20 passes, 3 h 00 min) | run 15 |
+| Routing, drc and lvs checks | pass | pass (drc deck on 63 of 312 windows) | sign-off, run 15 |
+| Mutants caught | 85% of 30, 70% of 20 more in control logic | 100% and 100% (30 of 30, 20 of 20) | `signoff run --only mutants`, a55e93b |
+| RTL lines and branches covered by the bench | 90% each | 100% and 99.26% (268 of 270) | `signoff run --only coverage`, a55e93b |
 
 The NAK target holds "without contention", and it is judged on a NAK that finds the lanes at a flit boundary. A NAK that meets a flit already on the wire waits for it, up to one flit time, and that wait is the
 contention the target excludes. Both figures are printed; the plan, section Rates and latency, gives the
@@ -109,8 +109,8 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
-`bash .ci/run` took 1,249 s from a clean clone with an empty HOME (13 passed, 0 failed, commit 693dfd3),
-most of it synthesis and placement. `build/` is scratch and is never committed.
+`bash .ci/run` took about 1,230 s from a clean clone with an empty HOME (13 passed, 0 failed, commit a55e93b,
+08:21 to 08:41 UTC), most of it synthesis and placement.
 
 ## Repository
 
@@ -131,54 +131,62 @@ most of it synthesis and placement. `build/` is scratch and is never committed.
 ## Closed and open
 
 Closed: the specification and interface, the design review tables (R1 to R11, S1 to S5, T1 to T11), the reference
-model and its cases, the Murphi models, the whole RTL at full size (frozen at 495e67f), the bench (all twelve runs
-pass, every goal met, all mutants caught, coverage in CI), the constraints for both modes, sixteen scan chains that
-shift through on the routed netlist, a clock tree in which every clk_core sink sits the same number of stages below
-the root, the four-state reset run (in CI), a buffer at every port, SRAM input hold at FF, the supply grid derived
-in the specification and met at sign-off (1.30% and 1.20% against 2%), global routing with no overflow, detailed
-routing with no marker, a GDS that passes drc, lvs and the routing check, a repair stage on the routed database
-that keeps every routed wire, the hand-off views (`make views`) with their check (every corner within its
-tolerance in run 14), setup at every corner at sign-off, every clock gate enable met at every corner, and hold at
-SS in both modes (run 14). `runs/signoff.csv` holds run 14's main figures, written by `signoff run --record`.
+model and its cases, the Murphi models, the whole RTL at full size (frozen at 495e67f, then changed only by the
+replay read hold and counter snapshot repairs of cb1a508 and the snapshot assertion of a55e93b), the bench (all
+twelve runs pass, every goal met, all mutants caught, coverage in CI), the constraints for both modes, sixteen scan
+chains that shift through on the routed netlist, a clock tree in which every clk_core sink sits the same number of
+stages below the root, the four-state reset run (in CI), a buffer at every port, SRAM input hold at FF, the supply
+grid derived in the specification and met at sign-off, global routing with no overflow, detailed routing with no
+marker and a route stage that fails on any, a GDS that passes drc, lvs and the routing check, a repair stage on the
+routed database that keeps every routed wire, the hand-off views (`make views`) with their check, clk_core skew at
+every corner, every clock gate enable met at every corner, and hold at SS in both modes (run 15).
+`runs/signoff.csv` holds run 15's main figures, written by `signoff run --record`.
 
-Open, each with its figure from run 14 and its cause (the pending list, `signoff/pending`, holds each with its
+The replay link no longer hangs after an ack of the newest flit during the replay of the oldest with the window
+full (bench `+test=replay`, at each width, in the first replay pass and a later one; the pipeline model finds the
+hang with the old hold), and the counter snapshot holds through a core reset (bench `+test=reset_core` and
+`+test=reset_both`, and the assertion in `flm_counters`). The bench may not reach inside the design, so the
+snapshot assertion stands in the RTL; the bench's port-level check alone catches the old fault only from a reset
+12 cycles into a read, the assertion from about 7.
+
+Open, each with its figure from run 15 and its cause (the pending list, `signoff/pending`, holds each with its
 reason):
 
-* Hold at FF, -35.8 ps (57 endpoints in `func`, 71 in `shift`), worst `u_bank.rd_data[766]` into
-  `u_mapper.second_q[766]`, whose clocks arrive 156.0 and 266.6 ps at FF; and at TT, -17.4 ps (13 and 18
-  endpoints) on scan links across the mapper, met in run 11 (run 11 at FF: -0.8 and -3.2 ps). The repair stage on
-  the routed database slowed 431 cells from -45.4 ps and found no slower flavour for 149 more; it cannot add a
-  delay cell. Tries: launch flops to RVT (run 10), an insertion repair after routing (run 10: about three million
-  router markers), larger hold margins (run 11's stopped starts: 20 ps at global route did not finish in 50
-  minutes, 20 ps at the tree stage gave up at 113 delay cells), a second insertion repair on run 11's routed
-  database (stopped by DRT-1231 on a pin it had not touched, run 12 record), and cell-by-cell flavour swaps
-  (cecb564; on run 11's database -9.25 to +0.30 ps, on run 14's the figures above). What limits it is the routed
-  tree's skew, below.
-* Slew, 32 pins over 320 ps at SS (3 at TT, 14 at FF), worst 432.8 ps at `u_shifter.cell_8950/B` (run 11: 352
-  pins, worst 577 ps; run 10: 1,737). Tries: scan_en buffering at placement, the local gate copies' SE repair
-  (954c0f1), slew repair with a 20% margin and the constant nets at global route (10e2215; 5 pins over at the end
-  of global route in run 14, 75 in run 11), and faster flavours for the drivers in the repair stage (cecb564; 25
-  of 27 made faster in run 14). The pins left are on shifter nets whose slew rises from the global route's
-  estimate to extraction; the repair stage adds no buffer.
-* clk_core insertion at SS, 369.6 ps against 350 (TT 300.2, FF 267.1; run 11: 389.6), skew at SS and TT, 88.3 and
-  80.8 ps against 80 (FF 78.9; run 11: 87.6, 71.0, 61.3), and lanes 0 and 3 at SS 25.7 and 29.5 ps under the trunk
-  plan. At run 14's tree stage insertion was 358.8 ps and skew 73.1 ps at SS, every region within 18 ps of the
-  plan: the routed tree drifts from the placement estimate on which the tree is built and padded, by 15 ps of
-  skew (run 11: 3 ps), and why the drift grew was not analysed. Run 10's tree and routed tree, compared sink by
-  sink, drifted apart by 12 ps (one standard deviation), 80% of it in the wires of non-leaf clock nets. The
-  tree-stage insertion left is the unpadded tree's latest sink, 360.4 ps: 72 ps of port buffer, clock mux and
-  root buffer, the regional gate, four tree levels and the local gate copy; under 350 ps needs a faster tree, not
-  other padding. Padding on a global route's estimate, which followed the routed arrivals within 7.4 ps, is not
-  tried. Tries at insertion: run 8's tree, run 9's structure, a BUFx24 tree, the held stage buffers (b8f5174),
-  and the padding bound (ff24cf7, run 13 record: the latest sink had lain behind a pad that took 49.2 ps at
-  103 ps input slew where the padding counts 40).
-* Setup before the repair stage: -131.1 ps at SS on 516 endpoints of run 14's routed design against +20.4 ps at
-  global route with a 20 ps margin there (run 11: -138.2 against +3.8); 118 threshold swaps met it (+0.28 ps), so
-  the margin does not carry through detailed routing and the repair stage carries the whole closure. Within global
-  route itself the hold buffers, their legalisation and the incremental routes took setup from +20.4 to -17.5 ps
-  on run 14's tree; since 693dfd3 the stage ends with threshold swaps that bring it back.
-* Detailed routing took twenty passes and 3 h 00 min in run 14 (run 11: ten, 2 h 35 min); from the seventh pass on
-  a few windows of M2 and M3 shorts and spacing markers held it, about 13 minutes a pass.
+* Setup at SS, -4.0 ps on 10 paths from `tl1_data` into `u_ingress1.head_data`: the input budget counts from the
+  clk_core reference register (a mapper flop at 324.6 ps) while the ingress branch captures at 283.9 ps, and four
+  HB4 hold cells stand on each path for the input hold budget. The flow's own final report reads +0.39 ps, so the
+  repair stage does not see it. Met in run 14 (+0.28 ps).
+* Hold at FF, -12.4 ps in `func` (9 endpoints, inside the mapper) and -45.0 ps in `shift` (33), and at TT -15.7 ps
+  in `shift` (1): the `shift` misses run from `u_regs.timeout` on the clk_cfg tree into `u_replay_ctrl.timeout`,
+  whose local gate and flops sit at the east edge at the end of the ungated gates' branch. The `cfg_ack` output
+  hold in `shift` (-17.9 ps at FF, -4.2 at TT) has the same cause: in `shift` the clk_cfg tree stays 24.3 ps ahead
+  of the clk_core tree at SS, under the shift session's 30 ps threshold for a root delay buffer. The repair stage
+  on the routed database slowed 306 cells and cannot add a delay cell. Tries: launch flops to RVT (run 10), an
+  insertion repair after routing (run 10: about three million router markers), larger hold margins (run 11's
+  stopped starts), a second insertion repair on run 11's routed database (stopped by DRT-1231, run 12 record),
+  cell-by-cell flavour swaps (cecb564); a third insertion repair on run 15's routed database is recorded with run
+  15.
+* Slew, 51 pins over 320 ps at SS (19 at TT, 26 at FF), worst 368.5 ps at `place9365/A`, then the SE pins of the
+  mapper's local gate copies (run 14: 32 pins, worst 432.8 ps). Tries: scan_en buffering at placement, the local gate
+  copies' SE repair (954c0f1), slew repair with a 20% margin and the constant nets at global route (10e2215; one
+  pin over at the end of global route in run 15), and faster flavours for the drivers in the repair stage (cecb564;
+  all 26 made faster in run 15). The repair stage adds no buffer.
+* clk_core insertion at SS, 366.0 ps against 350 (TT 297.5, FF 263.1; run 14: 369.6), at `u_replay_ctrl.timeout`,
+  and lanes 0 and 1 under the trunk plan at SS (51.6 and 26.2 ps against 25; lane 0 31.6 ps at FF). At the tree
+  stage insertion was 354.2 ps and lane 0 already 38.0 ps under the plan: padding balances every sink, and the
+  plan sets lane 0 20 ps after the other lanes. The routed region means moved by -21.9 to +2.9 ps from the tree
+  stage. Tries at insertion: run 8's tree, run 9's structure, a BUFx24 tree, the held stage buffers (b8f5174), and
+  the padding bound (ff24cf7). No try at the regions yet.
+* Setup before the repair stage: -92.5 ps at SS on run 15's routed design against +20.2 ps at global route with a
+  20 ps margin there (run 14: -131.1 against +20.4); 66 threshold swaps met it in the flow's own report.
+* Detailed routing took 33 passes and 3 h 43 min in run 15 (run 14: 20, 3 h 00 min); from the 11th pass on a few
+  the count stayed under 100, mostly M2 and M3 shorts, spacing and end-of-line keep-outs (the router's per-layer table at
+  46 markers).
 * `flow/eco.tcl`, `flow/eco_apply.tcl` and `flow/final.tcl` each repeat the same extraction and slack report
   sequence; it is left for the next change to those stages.
+* The bench's lane buffer depth constant is 2 while the design's `LANE_BUFFER_DEPTH` is 1, which leaves the bench's
+  lane skew check looser than it could be. After a late ack at x4 the lanes are idle about 17 cycles while flit 25
+  is built; the interface allows valid to fall between words, and the bench does not treat it as a failure.
+* The pipeline model keeps only whether the count of started flits is odd, so with its three slots the hang
+  appears in a later replay pass, not the first; its liveness checks carry no time bound.
 * The 2D fold of the shifter window (design review R9) is not built; the layout routes without it.
