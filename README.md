@@ -17,18 +17,21 @@ checkout of e031882 with an empty `build/` and `make signoff`, moved during deta
 changes no flow script and synthesises to a byte-identical netlist, so its result is that of `make signoff` at
 a55e93b. It lays out the replay read hold that ends when the mapper is idle and the counter snapshot that holds
 through a core reset (cb1a508). Its detailed route cleared every marker in 33 passes (3 h 43 min on ten threads);
-the route stage now fails when markers are left. Its whole `signoff run` ends in SIGNOFF FAIL: 25 checks pass, electrical is open on its pending row, and slack
-fails on two misses that had no pending row; with rows for them added (74bd8fb), `signoff run --only
-slack,electrical` on the same build gives both OPEN, so with the other 25 checks the run would be SIGNOFF OPEN.
+the route stage now fails when markers are left. Its whole `signoff run` ends in SIGNOFF FAIL: 25 checks pass,
+electrical is open on its pending row, and slack fails on two misses that had no pending row; with rows for them
+added (74bd8fb), `signoff run --only slack,electrical` on the same build gives both OPEN, so with the other 25
+checks the run would be SIGNOFF OPEN.
 What is missed: setup at SS by 4.0 ps on 10 input port paths, hold at FF by 12.4 ps in `func` and 45.0 ps in
 `shift`, hold at TT in `shift` by 15.7 ps, `cfg_ack` output hold in `shift` by 17.9 ps at FF, 51 pins over the slew
 limit at SS (worst 368.5 ps), clk_core insertion at SS (366.0 ps against 350), and lanes 0 and 1 under the trunk
 plan (51.6 and 26.2 ps at SS against 25). Against run 14, skew now meets its target at every corner (72.6, 69.4
-and 71.0 ps) and hold in `func` improved (-35.8 to -12.4 ps at FF), while setup at SS, hold in `shift` and the
-`cfg_ack` output hold are new misses: in `shift` the clk_cfg tree stays 24 ps ahead of the clk_core tree, and the
-replay controller's configuration flops, the tree's latest sinks, sit at the east edge. Release 1.1 (run 11,
-commit 0af3834) remains the last release; no release is made from run 15. Figures below come from run 15 where
-the row says so and from earlier runs where named.
+and 71.0 ps) and hold in `func` improved (-35.8 to -12.4 ps at FF), while setup at SS and the `cfg_ack` output
+hold are new misses and hold in `shift` at FF is worse (-35.8 to -45.0 ps): in `shift` the clk_cfg tree stays 24 ps
+ahead of the clk_core tree, and the replay controller's configuration flops, the tree's latest sinks, sit at the
+east edge. Release 1.1 (run 11,
+commit 0af3834) remains the last release; no release is made from run 15. Figures below come from run 15 (commit
+a55e93b) where the row says so and from earlier runs where named; later commits change documents, the pending
+list and run records only.
 
 Run 14 (record `runs/14_release.rst`) was the release run before; runs 12 and 13 did not reach a routed database
 (records `runs/12_interrupted.rst`, `runs/13_padding.rst`). The flow commits since release 1.1: b8f5174 holds the
