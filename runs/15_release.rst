@@ -144,6 +144,25 @@ the trunk comparison fails on the same regions as the clock targets and
 compares all 12 stages with the stage budget, and the hand-off views are within
 tolerance at SS, TT and FF (largest difference 40.4 ps at SS).
 
+Insertion repair on the routed database (trial)
+===============================================
+
+A scripted trial, outside ``make`` and not part of the signed result, added
+delay cells on a copy of run 15's ``9_eco`` database: the stage's extraction
+read back, fillers removed, a global route and ``global_route
+-start_incremental``, every placed cell locked, ``repair_timing -hold
+-hold_margin 3 -max_buffer_percent 2`` in ``func``, ``detailed_placement``,
+the wires of the 28 nets on the new cells destroyed, ``global_route
+-end_incremental``, fill and ``detailed_route``. The repair found 10 endpoints
+and added 14 hold cells, which took the flow's estimate of hold from -12.43 to
++3.03 ps. The router stopped after 18 minutes on DRT-1231 (no access point) at
+two SE pins it had not been given, ``u_shifter.window_q[518]`` and ``[796]``.
+Run again from the placed copy with those two nets' wires destroyed as well,
+it stopped 13 minutes into its first pass on DRT-1231 at a third,
+``u_mapper.head_n_q[102]/SE``. Whether these pins lie beside the new cells was
+not checked. The trial was not run again, since each start costs about 20
+minutes, and it covered ``func`` only, not the misses in ``shift``.
+
 Against run 14
 ==============
 

@@ -167,8 +167,9 @@ reason):
   on the routed database slowed 306 cells and cannot add a delay cell. Tries: launch flops to RVT (run 10), an
   insertion repair after routing (run 10: about three million router markers), larger hold margins (run 11's
   stopped starts), a second insertion repair on run 11's routed database (stopped by DRT-1231, run 12 record),
-  cell-by-cell flavour swaps (cecb564); a third insertion repair on run 15's routed database is recorded with run
-  15.
+  cell-by-cell flavour swaps (cecb564), and a third insertion repair on a copy of run 15's routed database (14
+  delay cells took the flow's `func` estimate from -12.4 to +3.0 ps, but the router stopped twice on DRT-1231 at SE
+  pins it had not been given; run 15 record).
 * Slew, 51 pins over 320 ps at SS (19 at TT, 26 at FF), worst 368.5 ps at `place9365/A`, then the SE pins of the
   mapper's local gate copies (run 14: 32 pins, worst 432.8 ps). Tries: scan_en buffering at placement, the local gate
   copies' SE repair (954c0f1), slew repair with a 20% margin and the constant nets at global route (10e2215; one
