@@ -161,7 +161,11 @@ Run again from the placed copy with those two nets' wires destroyed as well,
 it stopped 13 minutes into its first pass on DRT-1231 at a third,
 ``u_mapper.head_n_q[102]/SE``. Whether these pins lie beside the new cells was
 not checked. The trial was not run again, since each start costs about 20
-minutes, and it covered ``func`` only, not the misses in ``shift``.
+minutes, and it covered ``func`` only, not the misses in ``shift``. Its two
+scripts are kept in ``runs/15_insertion_trial/`` (``insert.tcl``, then
+``route_again.tcl``), run from the project root with BUILD_DIR holding copies
+of ``9_eco.odb`` and ``eco_routed.spef``, REPORT_DIR and HOLD_MARGIN=3 set;
+neither is part of ``make`` or CI.
 
 Against run 14
 ==============
