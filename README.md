@@ -129,7 +129,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `scripts/` | the floorplan and scan check, the chain shift, the clock targets, the trunk comparison, the hand-off views and their check, the SRAM hold report, the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
-| `runs/` | the run table (`runs/index.rst`), run records and the layout picture |
+| `runs/` | the run table (`runs/index.rst`), run records, the layout picture, and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI) |
 
 ## Closed and open
 
