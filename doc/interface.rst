@@ -490,7 +490,7 @@ flop goes metastable.
    * - Counter event during a counter read
      - The value returned is the count at one edge between the first sampling of the request and the completing edge.
    * - Link disable during traffic
-     - The link drains (rules 14 and 15). Every transaction flit that a link flit took before the drain began is sent and acknowledged. Those still in the ingress buffers, at most two a port, wait for the next enable. The the lanes stop on a codeword and lane word boundary after a multiple of 12\ *W* flits.
+     - The link drains (rules 14 and 15). Every transaction flit that a link flit took before the drain began is sent and acknowledged. Those still in the ingress buffers, at most two a port, wait for the next enable. The lanes stop on a codeword and lane word boundary after a multiple of 12\ *W* flits.
    * - Enable raised again during the drain
      - The drain completes, and the link restarts with sequence 0 once ``link_idle`` is set.
    * - Enable raised and lowered before the first flit starts
