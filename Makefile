@@ -13,7 +13,7 @@ endef
 RTL := $(filter-out rtl/fakeregfile_128x64.sv,$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/flm_func.sdc constraints/flm_electrical.sdc
 
-.PHONY: all signoff synth scan floorplan pdn place repair cts grt route eco gds chain-shift chain-shift-selftest chain-shift-final four-state sram-hold sram-hold-final sram-hold-selftest clock-targets clock-targets-final clock-targets-selftest trunk-compare trunk-compare-selftest views views-check congestion ci-place check-floorplan check-floorplan-selftest early model lane-depth function picture picture-routed clean FORCE
+.PHONY: all signoff synth scan floorplan pdn place repair cts grt route eco gds timing-final timing-final-selftest chain-shift chain-shift-selftest chain-shift-final four-state sram-hold sram-hold-final sram-hold-selftest clock-targets clock-targets-final clock-targets-selftest trunk-compare trunk-compare-selftest views views-check congestion ci-place check-floorplan check-floorplan-selftest early model lane-depth function picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -90,7 +90,7 @@ $(BUILD_DIR)/cts.sum: $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/synchronisers.txt f
 # the tree and its repair in func, then hold repair in shift in a session of its own
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/cts.sum
 	$(call run_openroad,flow/cts.tcl,8_cts)
-	SHIFT_FROM=6_3_func_repaired SHIFT_TO=6_cts SHIFT_REPORT=cts_shift $(call run_openroad,flow/shift_hold.tcl,8_cts_shift)
+	SHIFT_FROM=6_3_func_repaired SHIFT_TO=6_cts SHIFT_REPORT=cts_shift SHIFT_PARASITICS=placement $(call run_openroad,flow/shift_hold.tcl,8_cts_shift)
 
 cts: $(BUILD_DIR)/6_cts.odb
 
@@ -104,12 +104,12 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/grt.sum
 grt: $(BUILD_DIR)/7_grt.odb
 
 # fill and detailed route
-$(BUILD_DIR)/route.sum: $(BUILD_DIR)/7_grt.odb flow/shift_hold.tcl flow/clock_procs.tcl flow/route.tcl flow/layer_reserves.tcl flow/setup.tcl flow/lib.tcl constraints/flm_shift.sdc FORCE
+$(BUILD_DIR)/route.sum: $(BUILD_DIR)/7_grt.odb flow/shift_hold.tcl flow/clock_procs.tcl $(FUNC_SDC) flow/route.tcl flow/layer_reserves.tcl flow/setup.tcl flow/lib.tcl constraints/flm_shift.sdc FORCE
 	$(checksum)
 
 # hold repair in shift in a session of its own, then fill and detailed route
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/route.sum
-	SHIFT_FROM=7_grt SHIFT_TO=7_grt_shift SHIFT_REPORT=route_shift $(call run_openroad,flow/shift_hold.tcl,10_route_shift)
+	SHIFT_FROM=7_grt SHIFT_TO=7_grt_shift SHIFT_REPORT=route_shift SHIFT_PARASITICS=global_routing $(call run_openroad,flow/shift_hold.tcl,10_route_shift)
 	$(call run_openroad,flow/route.tcl,10_route)
 
 route: $(BUILD_DIR)/8_route.odb
@@ -180,6 +180,19 @@ clock-targets: $(BUILD_DIR)/6_cts.odb $(CLOCK_TARGET_INPUTS)
 clock-targets-final: $(BUILD_DIR)/final.odb $(CLOCK_TARGET_INPUTS)
 	$(call clock_targets,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,final)
 
+# setup and hold of the routed design in one session for each corner and mode, read as sign-off reads them;
+# every session runs, and any negative slack fails the target
+define final_timing
+@status=0; for session in slow-func typical-func fast-func slow-shift typical-shift fast-shift; do \
+  CORNER=$${session%-*} MODE=$${session#*-} TIMING_DB=$(1) SPEF=$(2) TIMING_REPORT=$(3)_$$session.txt \
+    $(OPENROAD) scripts/final_timing.tcl > $(LOG_DIR)/$(notdir $(3))_$$session.log 2>&1 || status=1; \
+  grep -h '^PASS\|^FAIL' $(LOG_DIR)/$(notdir $(3))_$$session.log || { tail -3 $(LOG_DIR)/$(notdir $(3))_$$session.log; status=1; }; \
+done; exit $$status
+endef
+
+timing-final: $(BUILD_DIR)/final.odb scripts/final_timing.tcl flow/clock_procs.tcl $(FUNC_SDC) constraints/flm_shift.sdc
+	$(call final_timing,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(REPORT_DIR)/final_timing)
+
 # the clock target check must fail on each broken trunk plan
 clock-targets-selftest: $(BUILD_DIR)/6_cts.odb
 	bash tests/clock_targets/run.sh
@@ -225,7 +238,7 @@ views-check: views
 signoff: $(BUILD_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/flm.toml -j 8 --record --out build/signoff/flm > build/signoff_flm.log 2>&1 & pid=$$!; \
-	for target in chain-shift-final sram-hold-final clock-targets-final trunk-compare four-state views-check picture-routed; do \
+	for target in chain-shift-final sram-hold-final clock-targets-final timing-final trunk-compare four-state views-check picture-routed; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	wait $$pid || status=1; \

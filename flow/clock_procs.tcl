@@ -52,3 +52,37 @@ proc mean_arrival {pins} {
   }
   return [expr {$total / [llength $pins]}]
 }
+
+# Reads the shift constraints once the tree is built, and returns the scan flops' SE pins. A clock gate whose
+# SE is held at 1 passes no clock edge in OpenSTA, which leaves the registers behind the gates untimed, while
+# sign-off times them: the constraints' hold of scan_en is therefore applied at the scan flops' SE pins
+# instead, as they are read. The reference register of the port budgets is then chosen among every register,
+# gated or not, on the parasitics already in place, as sign-off chooses it.
+proc read_shift_constraints {} {
+  set ::scan_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend ::scan_enables $pin
+    }
+  }
+  set ::scan_en_held 0
+  rename ::set_case_analysis ::flow_case_analysis
+  proc ::set_case_analysis {value objects} {
+    if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+      set objects $::scan_enables
+      incr ::scan_en_held
+    }
+    ::sta::set_case_analysis $value $objects
+  }
+  set ::clock_tree_built 1
+  set status [catch {read_sdc constraints/flm_shift.sdc} message]
+  rename ::set_case_analysis {}
+  rename ::flow_case_analysis ::set_case_analysis
+  if {$status} {
+    error $message
+  }
+  if {[llength $::scan_enables] == 0 || $::scan_en_held != 1} {
+    error "the shift constraints held scan_en $::scan_en_held times, at [llength $::scan_enables] scan flop SE pins"
+  }
+  return $::scan_enables
+}

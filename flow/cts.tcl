@@ -412,8 +412,7 @@ foreach net [lsort -unique $trunk_nets] {
 puts "trunk nets with double spacing: [llength [lsort -unique $trunk_nets]]"
 save_stage 6_1_tree
 
-set ::clock_tree_built 1
-read_sdc $func_sdc
+# padding times clock arrivals only; the port budgets are read once the padded tree has parasitics (below)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -550,6 +549,71 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "padding: $added delay buffers in $round rounds"
 
+# Region latencies to the plan. Padding balances every sink, while the plan sets the regions apart (lane 0
+# later than the other lanes). Each region's mean clock arrival at SS, midway between early and late as the
+# region check reads it, is raised by small pads ahead of its regional gate, one a round and timed again,
+# until it is at least 5 ps over its plan: extraction after routing reads the regions earlier than these
+# placement estimates, by up to about 30 ps. A pad that takes its region more than 25 ps over its plan, or
+# its latest sink more than 10 ps past the tree's latest before padding, is taken out, and the region is not
+# padded again: the regions' latest sinks have read well under the tree's latest after routing, where the
+# ungated sinks at the east edge set the insertion delay.
+proc region_offsets {} {
+  sta::worst_slack_cmd max
+  set offsets {}
+  dict for {region gate} $::regions {
+    set total 0.0
+    set sinks [clock_sinks [[[find_inst $gate] findITerm GCLK] getNet]]
+    foreach name $sinks {
+      set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise 1]
+      set total [expr {$total + [dict get $arrival clk_core slow] * 1e12}]
+    }
+    dict set offsets $region [expr {$total / [llength $sinks] - [lindex [dict get $::plan_rows $region] 3]}]
+  }
+  return $offsets
+}
+set ::latest_cache {}
+set region_done {}
+set region_pads 0
+for {set round 0} {$round < 8} {incr round} {
+  set offsets [region_offsets]
+  set ::round_pads {}
+  dict for {region offset} $offsets {
+    if {$offset >= 5.0 || [dict exists $region_done $region]} {
+      continue
+    }
+    set gate [find_inst [dict get $regions $region]]
+    dict set ::round_pads [$gate getName] [list CLK [[$gate findITerm CLK] getNet] $region]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::find_pin [$gate getName]/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 0.27}]] \
+      -buffer_name clk_region_pad -net_name clk_region_padded
+  }
+  if {[dict size $::round_pads] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set ::latest_cache {}
+  set after [region_offsets]
+  set removed 0
+  dict for {name entry} $::round_pads {
+    lassign $entry pin original region
+    set inst [$block findInst $name]
+    if {[dict get $after $region] > 25.0 || [latest_below [tree_output $inst]] > $cap + 10.0} {
+      incr removed [unpad $inst $pin $original]
+      dict set region_done $region 1
+    }
+  }
+  if {$removed > 0} {
+    estimate_parasitics -placement
+  }
+  set ::latest_cache {}
+  incr region_pads [expr {[dict size $::round_pads] - $removed}]
+  puts [format "region round %d: %d pads, %d taken out; offsets from the plan before: %s" $round \
+    [dict size $::round_pads] $removed [join [lmap {r o} $offsets {format "%s %+.1f" $r $o}] ", "]]
+}
+puts [format "region padding: %d pads; offsets from the plan: %s" $region_pads \
+  [join [lmap {r o} [region_offsets] {format "%s %+.1f" $r $o}] ", "]]
+
 save_stage 6_2_padded
 
 # scan chains in clock leaf order
@@ -560,6 +624,10 @@ dict for {region gate} $regions {
 }
 detailed_placement
 estimate_parasitics -placement
+# port budgets from the reference register that the constraints choose on these parasitics, as sign-off does on its own
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 report_clock_skew > [report_file cts_skew_before_repair.txt]
 
 # setup first, then hold at the fast corner with delay cells allowed

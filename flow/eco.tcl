@@ -1,26 +1,26 @@
 source flow/setup.tcl
-open_stage 8_route both
 set start [clock seconds]
-source flow/net_names.tcl
-rename_nets_apart
 set_thread_count 10
-set block [ord::get_db_block]
 
 # The repair keeps every routed wire: it only swaps cells between threshold flavours, whose layouts share
 # footprint and pins, so the routed database needs no new routing. This session chooses the swaps and writes
 # them to a list; the resizer's global routes take up the detailed wires of every net on a swapped cell, so
 # flow/eco_apply.tcl makes the swaps on the routed database in a session of its own.
 
-# global routes of every net, from which the resizer estimates the nets that it changes
-source flow/layer_reserves.tcl
-global_route -congestion_iterations 50
-
-# extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/eco_routed.spef
-read_spef -corner slow $::env(BUILD_DIR)/eco_routed.spef
-read_spef -corner fast $::env(BUILD_DIR)/eco_routed.spef
+# The extracted parasitics are read before the constraints, so that the port budgets' reference register is
+# chosen on them. The resizer estimates the nets that it changes from global routes of every net.
+open_stage 8_route both {
+  source flow/net_names.tcl
+  rename_nets_apart
+  source flow/layer_reserves.tcl
+  global_route -congestion_iterations 50
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/eco_routed.spef
+  read_spef -corner slow $::env(BUILD_DIR)/eco_routed.spef
+  read_spef -corner fast $::env(BUILD_DIR)/eco_routed.spef
+}
+set block [ord::get_db_block]
 report_worst_slack -max > [report_file eco_wns_before.txt]
 report_tns > [report_file eco_tns_before.txt]
 report_worst_slack -min > [report_file eco_hold_wns_before.txt]

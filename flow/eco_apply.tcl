@@ -1,9 +1,13 @@
 source flow/setup.tcl
-open_stage 8_route both
 set start [clock seconds]
-# the same names as the extraction of flow/eco.tcl
-source flow/net_names.tcl
-rename_nets_apart
+# the same names as the extraction of flow/eco.tcl, and its parasitics, which the swaps leave unchanged, read
+# before the constraints as there
+open_stage 8_route both {
+  source flow/net_names.tcl
+  rename_nets_apart
+  read_spef -corner slow $::env(BUILD_DIR)/eco_routed.spef
+  read_spef -corner fast $::env(BUILD_DIR)/eco_routed.spef
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -50,9 +54,6 @@ if {$unrouted > 0} {
 }
 puts "eco_apply: $swapped cells swapped, every net keeps its routed wire"
 
-# timing of the routed wires, whose extraction the swaps leave unchanged
-read_spef -corner slow $::env(BUILD_DIR)/eco_routed.spef
-read_spef -corner fast $::env(BUILD_DIR)/eco_routed.spef
 report_worst_slack -max > [report_file eco_wns.txt]
 report_tns > [report_file eco_tns.txt]
 report_worst_slack -min > [report_file eco_hold_wns.txt]

@@ -12,19 +12,12 @@ save_stage final
 write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
 
-# extracted parasitics for the flow's own final timing report; sign-off extracts its own
+# extracted parasitics, from which scripts/final_timing.tcl times the routed design one corner and mode at a
+# time (make timing-final); sign-off extracts its own
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef -corner slow $::env(BUILD_DIR)/final.spef
 read_spef -corner fast $::env(BUILD_DIR)/final.spef
-
-
-report_worst_slack -max > [report_file final_wns.txt]
-report_tns > [report_file final_tns.txt]
-report_worst_slack -min > [report_file final_hold_wns.txt]
-report_tns -min > [report_file final_hold_tns.txt]
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > [report_file final_setup_paths.txt]
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > [report_file final_hold_paths.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final_electrical.txt]
 tee -quiet -file [report_file final_area.txt] {report_design_area}

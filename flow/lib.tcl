@@ -37,26 +37,32 @@ proc read_corner_liberty {} {
   }
 }
 
-proc open_stage {name {corners slow}} {
+# A stage's session. Once the tree is built, the port budgets count from a reference register that the
+# constraints choose, when read, as the one nearest the mean clock arrival, from the arrivals timed then:
+# parasitics, whose script runs before the constraints are read, are in place at that choice, as they are
+# when sign-off reads the same constraints after its own extraction. Without parasitics the choice is made
+# on pin loads alone, and can fall on a register tens of ps from the mean once wires are timed.
+proc open_stage {name {corners slow} {parasitics {}}} {
   if {$corners eq "slow"} {
     read_slow_liberty
   } else {
     read_corner_liberty
   }
   read_db $::env(BUILD_DIR)/$name.odb
-
-  # once the tree is built, the port budgets count from the clock arrival and clocks are propagated
-  set ::clock_tree_built [regexp {^([6-9]_|final)} $name]
-  read_sdc $::func_sdc
-  if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::dont_use
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
+  }
+  uplevel #0 $parasitics
+
+  # once the tree is built, the port budgets count from the clock arrival and clocks are propagated
+  set ::clock_tree_built [regexp {^([6-9]_|final)} $name]
+  read_sdc $::func_sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
   }
 }
 
