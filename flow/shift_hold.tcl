@@ -105,8 +105,11 @@ puts [format "shift: %d delay buffers at the clk_cfg root; hold from the clk_cfg
 set report $::env(SHIFT_REPORT)
 report_worst_slack -min > [report_file ${report}_hold_wns_before.txt]
 report_tns -min > [report_file ${report}_hold_tns_before.txt]
-# on global-route parasitics the router follows each change
+# on global-route parasitics the nets of the delay buffers are routed, and the router follows each change
+# of the repair
 if {$parasitics eq "global_routing"} {
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
   global_route -start_incremental
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
