@@ -176,8 +176,9 @@ the worst clock pin slew at 49.1 ps against 60 at TT. The clk_cfg tree is
 121 ps earlier at SS than in run 10, since its root delay buffers are now
 chosen on shift timing (two) rather than on func timing (seven). The insertion and the skew at SS
 miss their limits in run 11, and both are met at TT and FF. In ``shift`` the
-clk_cfg tree is delayed at its root to within 30 ps of clk_core's mean, so
-every chain shifts on one balanced scan_clk.
+clk_cfg tree is delayed at its root by as many buffers as balance the hold
+slack of the paths out of it against the paths into it (the specification's
+clock plan gives the rule), so every chain shifts on one balanced scan_clk.
 
 
 Port budgets
@@ -260,7 +261,10 @@ are held to 2,000 ps maximum and 0 minimum on scan_clk.
 Each delay counts from the mean arrival of its clock at the block's port
 registers. The constraints name the port register nearest that mean as the
 reference (``at_mean_arrival``), so the budget stays the same at every corner
-while the tree's own delay moves with the corner. For the integrator the block
+while the tree's own delay moves with the corner. The register is chosen on
+the parasitics in place when the constraints are read: sign-off reads them
+after its extraction, and every flow stage after the tree reads them after its
+own parasitics, placement or global-route estimates or extraction. For the integrator the block
 then behaves as if all its port registers were clocked at one instant, the
 mean, and each budget is the part of the cycle that belongs to the chip side.
 An input delay of 400 ps allows the neighbour's clock to output and the wire to

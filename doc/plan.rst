@@ -1164,9 +1164,19 @@ branches are then balanced top down with delay buffers at their roots, one per
 four rounds at most. A pad's delay depends on the slew at the end of the wire
 it sits on, so each round is timed, and its buffers come off any branch that
 they make later than the tree's latest sink before padding; padding thus
-never raises the insertion. In ``shift`` both clocks come from scan_clk through the
-two clock muxes, so the clk_cfg tree is delayed at its root until its mean
-latency is within 30 ps of clk_core's.
+never raises the insertion. Each region's mean latency at SS, midway between
+early and late arrival as the region check reads it, is then raised toward the
+plan by small pads (BUFx2) ahead of its regional gate, one a round, until it is
+at least 5 ps over its planned latency, since extraction after routing reads
+the regions earlier than the placement estimates. A region pad comes off again
+if it takes its region more than 25 ps over the plan, or the region's latest
+sink more than 10 ps past the tree's latest before padding. In ``shift`` both
+clocks come from scan_clk through the two clock muxes. Delay buffers at the
+clk_cfg root then weigh the hold slack of the paths that leave the clk_cfg tree
+(into clk_core registers and to the outputs) against that of the paths into
+it: a buffer goes in while the first is under 10 ps and under the second, and
+stays only if it raises the worse of the two. After the tree this is judged on
+placement estimates, after global route on global-route parasitics.
 
 The stage budget below gives each stage's delay at SS and FF, late arrival
 with OCV, on a regional gate's path. Stages that the tree of run 8 also had

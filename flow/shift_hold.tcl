@@ -36,8 +36,8 @@ set_propagated_clock [all_clocks]
 # The clk_cfg tree's root delay in shift follows the paths between the two trees. A delay buffer at its
 # root adds to the hold slack of paths from clk_cfg registers into clk_core registers and to the outputs,
 # and takes the same from paths from clk_core registers and inputs into clk_cfg registers. Buffers go in
-# while the first side's worst hold slack is under the 10 ps margin of the repair below and under the
-# other side's; each is kept only where it raises the worse of the two sides.
+# while the first side's worst hold slack is under the 10 ps margin of the repair below, and each is kept
+# only where it raises that slack; the repair below mends what the second side loses with delay cells.
 set core_flops [clock_sinks [output_net u_core_clock_mux.cell_2 Y] 0]
 set cfg_flops [clock_sinks [output_net u_cfg_clock_mux.cell_2 Y] 0]
 set cfg_root [[output_net u_cfg_clock_mux.cell_2 Y] getName]
@@ -85,13 +85,13 @@ puts [format "shift: hold from the clk_cfg tree %.1f ps, into it %.1f ps; mean a
 # an arithmetic fault otherwise); the placement is legal already and nothing moves
 detailed_placement
 set cfg_pads 0
-while {$from_cfg < 10.0 && $from_cfg < $into_cfg && $cfg_pads < 40} {
+while {$from_cfg < 10.0 && $cfg_pads < 40} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $cfg_root -load_pins [input_pins $cfg_root] \
     -location [list [expr {double($cfg_x) / $dbu}] [expr {double($cfg_y) / $dbu - 0.27}]] \
     -buffer_name clk_cfg_pad -net_name clk_cfg_padded
   estimate_parasitics -$parasitics
   lassign [tree_hold] next_from next_into
-  if {min($next_from, $next_into) <= min($from_cfg, $into_cfg)} {
+  if {$next_from <= $from_cfg} {
     undo_root_pad $cfg_root
     estimate_parasitics -$parasitics
     break
@@ -105,20 +105,16 @@ puts [format "shift: %d delay buffers at the clk_cfg root; hold from the clk_cfg
 set report $::env(SHIFT_REPORT)
 report_worst_slack -min > [report_file ${report}_hold_wns_before.txt]
 report_tns -min > [report_file ${report}_hold_tns_before.txt]
-# on global-route parasitics the nets of the delay buffers are routed, and the router follows each change
-# of the repair
+# The hold repair works on placement estimates: global-route parasitics would need the router to follow the
+# delay buffers above, which the resizer refuses once the routes and the netlist have parted (EST-0104)
 if {$parasitics eq "global_routing"} {
-  global_route -congestion_iterations 50
-  estimate_parasitics -global_routing
-  global_route -start_incremental
+  set parasitics placement
+  estimate_parasitics -placement
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use $dont_use
 detailed_placement
-if {$parasitics eq "global_routing"} {
-  global_route -end_incremental
-}
 check_placement -verbose
 save_stage $::env(SHIFT_TO)
 
