@@ -176,9 +176,9 @@ the worst clock pin slew at 49.1 ps against 60 at TT. The clk_cfg tree is
 121 ps earlier at SS than in run 10, since its root delay buffers are now
 chosen on shift timing (two) rather than on func timing (seven). The insertion and the skew at SS
 miss their limits in run 11, and both are met at TT and FF. In ``shift`` the
-clk_cfg tree is delayed at its root by as many buffers as balance the hold
-slack of the paths out of it against the paths into it (the specification's
-clock plan gives the rule), so every chain shifts on one balanced scan_clk.
+clk_cfg tree is delayed at its root by as many buffers as the hold slack of
+the paths out of it needs (the specification's clock plan gives the rule), so
+every chain shifts on one balanced scan_clk.
 
 
 Port budgets

@@ -1172,11 +1172,12 @@ the regions earlier than the placement estimates. A region pad comes off again
 if it takes its region more than 25 ps over the plan, or the region's latest
 sink more than 10 ps past the tree's latest before padding. In ``shift`` both
 clocks come from scan_clk through the two clock muxes. Delay buffers at the
-clk_cfg root then weigh the hold slack of the paths that leave the clk_cfg tree
-(into clk_core registers and to the outputs) against that of the paths into
-it: a buffer goes in while the first is under 10 ps and under the second, and
-stays only if it raises the worse of the two. After the tree this is judged on
-placement estimates, after global route on global-route parasitics.
+clk_cfg root then raise the hold slack of the paths that leave the clk_cfg
+tree (into clk_core registers and to the outputs): a buffer goes in while that
+slack is under 10 ps and stays only if it raises it, and the hold repair after
+it mends what the paths into the tree lose with delay cells. After the tree
+this is judged on placement estimates, after global route on global-route
+parasitics, which time the two trees' clock nets from their routes.
 
 The stage budget below gives each stage's delay at SS and FF, late arrival
 with OCV, on a regional gate's path. Stages that the tree of run 8 also had
