@@ -13,7 +13,7 @@ endef
 RTL := $(filter-out rtl/fakeregfile_128x64.sv,$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/flm_func.sdc constraints/flm_electrical.sdc
 
-.PHONY: all signoff synth scan floorplan pdn place repair cts grt route eco gds timing-final timing-final-selftest chain-shift chain-shift-selftest chain-shift-final four-state sram-hold sram-hold-final sram-hold-selftest clock-targets clock-targets-final clock-targets-selftest trunk-compare trunk-compare-selftest views views-check congestion ci-place check-floorplan check-floorplan-selftest early model lane-depth function picture picture-routed clean FORCE
+.PHONY: all signoff synth scan floorplan pdn place repair cts grt route eco gds timing-final chain-shift chain-shift-selftest chain-shift-final four-state sram-hold sram-hold-final sram-hold-selftest clock-targets clock-targets-final clock-targets-selftest trunk-compare trunk-compare-selftest views views-check congestion ci-place check-floorplan check-floorplan-selftest early model lane-depth function picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds

@@ -100,6 +100,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make` | the whole flow to GDS: synthesis, scan flop swap, floorplan, power grid, placement with scan stitching, timing repair, clock tree with the scan chains reordered by clock leaf, global route, detailed route, repair on extracted parasitics by threshold-flavour swaps that keep every routed wire (`make eco`), final database and GDS; each stage is saved under `build/flow/` and redone only when its inputs' content changes |
 | `make signoff` | `make`, then the whole `signoff run` (its figures into `runs/signoff.csv`) beside every project check on the routed design, the hand-off views with their check, and the layout picture (hours; outside CI) |
 | `make ci-place` | the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the chain shift with its broken copy |
+| `make timing-final` | setup and hold of the routed design, output ports included, in one session for each corner and mode, with the flow's extraction read before the constraints as sign-off reads its own; any negative slack fails |
 | `make clock-targets`, `make clock-targets-final` | insertion, skew, region latency against the trunk plan, gated share, SLVT share, the enable slack of every clock gate (full list beside each report) and clock slew, each corner and mode |
 | `make trunk-compare` | each region's built latency, each gate's position and each stage's delay against the trunk plan and its stage budget, at SS and FF on the routed tree |
 | `make views`, `make views-check` | the hand-off views under `build/flow/views/` (GDS, LEF abstract, netlist, SPEF, stand-alone SDC and a Liberty model for each corner), and each model's port timing against flat timing of the routed block |
@@ -126,10 +127,10 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `tests/lane_depth/`, `tests/four_state/`, `tests/chain_shift/`, `tests/clock_targets/`, `tests/trunk_compare/` | the lane depth count, the four-state reset run, and the broken inputs of the chain shift, clock target and trunk comparison checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow: setup, synthesis, scan flop swap and stitching, floorplan, power grid, placement, repair, clock tree with its trunk plan (`flow/clock_trunk.csv`), global and detailed route, final database, GDS |
-| `scripts/` | the floorplan and scan check, the chain shift, the clock targets, the trunk comparison, the hand-off views and their check, the SRAM hold report, the layout picture |
+| `scripts/` | the floorplan and scan check, the chain shift, the clock targets, the final timing check, the trunk comparison, the hand-off views and their check, the SRAM hold report, the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
-| `runs/` | the run table (`runs/index.rst`), run records, the layout picture, and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI) |
+| `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
 
 ## Closed and open
 
