@@ -1,18 +1,20 @@
-=====================================================================
+===========================================================================
 Run 16: port budgets as sign-off reads them, and the shift and region mends
-=====================================================================
+===========================================================================
 
 Run 16 lays out the same RTL as run 15 with the flow mended where run 15's
 sign-off found misses that the flow had passed or not seen. It is a clean
-clone of commit 349606c with an empty ``build/``, started at 13:21:54 UTC with
-``make signoff``. At 13:28, during placement, the clone was moved to bb20982
-(a fix of the shift session's path after global route). At 13:37, during the
-tree stage, ``make signoff`` was stopped and started again at 12cc8cd, which
-changes the shift session's rule for the clk_cfg root delay again (a trial of
-the session on run 15's global-route database had stopped on EST-0104); the
-stages up to the repair at placement kept their results, since none of their
-inputs had changed. Every stage from the tree on ran once, at 12cc8cd.
-Later commits change documents and run records only.
+clone of commit 039e8b5 with an empty ``build/``, started at 15:40:44 UTC with
+``make signoff`` on a new machine. Against the last flow commit, 12cc8cd,
+039e8b5 changes documents, run records and a ``.PHONY`` line of the Makefile
+only.
+
+An earlier start of the same flow (a clean clone of 349606c at 13:21:54 UTC,
+moved to bb20982 during placement and restarted in the tree stage at 12cc8cd,
+keeping the stages up to the repair at placement, whose inputs had not
+changed) reached detailed routing and was ended there at about 15:25 by a stop of the
+machine. The second start repeated its figures exactly up to detailed
+routing (tree stage, global route and the route shift session).
 
 The flow changes against run 15
 ===============================
@@ -115,3 +117,92 @@ ps). The bank's pad made one of its channel registers the tree's latest sink,
 13.4 ps later than run 15's latest at this stage (354.2 ps): the region rule
 allows a region's latest sink 10 ps past the tree's latest before padding
 (360.4 ps), and the bank, 5.2 ps under its plan, took a pad of about 23 ps.
+
+Global route
+============
+
+No overflow (M2 54.5%, M3 41.9%, M4 50.4%, M5 19.4%, M6 45.1%, M7 3.3%),
+wirelength 1,101,749 um. On global-route parasitics, now in place before the
+constraints, setup read -122.1 ps and hold -49.7 ps before repair (run 15,
+whose constraints were read first: -71.5 and -26.0 ps). The slew repair added
+207 buffers on 102 nets, and the constant-net repair, now to 40% under the
+limit, 1,263 buffers on 645 nets (run 15: 193 and 154). Setup repair found 538
+endpoints and took setup from -63.9 to +21.84 ps (35 cells resized, 32 of them
+threshold swaps, 2 buffers removed); the closing threshold swaps found nothing
+to do. Hold repair found 457 endpoints and added 225 cells. The last slew
+repair, after the timing repairs, found 1 net over the margin and 19 constant
+nets over theirs and added 35 buffers. At the end of the stage: setup +21.84
+ps, hold -11.42 ps, no pin over the slew limit (run 15: one). The stage took
+21.6 min (run 15: 10.8), most of it in the repairs.
+
+The shift session after global route, on global-route parasitics, read the
+paths out of the clk_cfg tree at -0.5 ps (the tree stage's six root buffers
+in place) and added one more root buffer (+12.7 ps; the paths into the tree
++29.9 ps); the clk_cfg tree's mean arrival is then 492.7 ps against 408.7 ps
+for clk_core. Hold repair on placement estimates found 93 endpoints and added
+90 cells (hold in shift -4.85 to +9.78 ps).
+
+Timing on the database that detailed routing starts from (probe)
+=================================================================
+
+While the router ran, ``runs/16_grt_probe/grt_timing.tcl`` (outside ``make``
+and CI) timed ``7_grt_shift.odb``, the database that detailed routing starts
+from, on global-route parasitics, in one session for SS in ``func`` and one
+for FF in ``shift``, with the constraints read after the parasitics as
+sign-off reads them after its extraction. Excerpts are in
+``runs/16_grt_probe/``:
+
+.. code-block:: text
+
+   probe slow func: setup -0.56 ps, hold 15.57 ps
+   probe fast shift: setup 7582.28 ps, hold -17.85 ps
+
+The input port paths of run 15's setup miss read +68.8 ps at SS (worst from
+``tl1_data``, ``tl1_data[121]`` into ``u_ingress1.head_data[121]``, three
+HB4 cells on it; the clk_core reference register ``u_shifter.window_q[1577]``).
+The ``cfg_ack`` output hold in shift reads +63.0 ps at FF (``u_regs.cfg_ack``
+clocked at 240.6 ps against the reference register at 224.0 ps; run 15's
+sign-off: -17.9 ps, clocked 63 ps before the reference). Hold in shift at FF
+reads -17.9 ps, worst ``u_regs.width[1]`` into ``u_replay_ctrl.width[1]``
+(the replay controller's east-edge flops, clocked at 302.2 ps against 239.2
+ps for the launch), where the route shift session, on placement estimates,
+had read +9.78 ps. These are estimates before detailed routing and
+extraction, not sign-off figures; the worst setup path at SS was not
+printed.
+
+Detailed routing
+================
+
+Detailed routing started on ten threads at 16:36 UTC. Markers after each
+pass: 56,250, 18,237, 15,922, 2,796, 1,003, 379, 239, 163, 102, 78, 40, 36,
+27, 27, 6, 6, 3, 3, 3, then 1 (a short on M2) from the 20th pass on
+(run 15: 57,006, 17,773, 15,783, 2,340, 773, and 0 in its 33rd pass). The
+first three passes took 27, 32 and 29 minutes (35.5 GB peak); from the 20th
+on, each took 9 s to 5 min. When this record was
+written, at 21:17 UTC, 42 passes had ended, every one from the 20th on with
+that one marker, and the 43rd was running; the session ended before detailed
+routing did, which ended the run. The router's limit is 64 passes, and the
+route stage fails when a marker is left.
+
+Where the run stands
+====================
+
+Run 16 has no routed database and no sign-off: the misses of run 15 stay the
+latest sign-off figures, and nothing of run 16 is compared with run 14's
+sign-off classes. What it shows before detailed routing: every region within
+25 ps of the plan at the tree stage at SS and FF (run 15: lane 0 38.0 ps under
+at SS there), insertion at SS 367.6 ps at the tree stage (run 15: 354.2; run
+14 routed: 369.6), no slew pin over at the end of global route (run 15: one),
+and on global-route parasitics the input port paths of run 15's setup miss at
++68.8 ps and the ``cfg_ack`` output hold in shift at +63.0 ps at FF, with hold
+in shift at FF at -17.9 ps on the east-edge replay controller flops.
+
+Wall time by stage
+==================
+
+Synthesis 1.8 min; scan swap, floorplan and grid 0.6 min; placement 9.5
+min; repair 0.7 min; tree 11.8 min; tree shift session 4.1 min; global route
+21.9 min; route shift session 5.0 min (the stages up to the tree ran beside
+the CI run of 039e8b5); detailed routing from 16:36 UTC, still
+running at 21:17 UTC (4 h 41 min), when the session ended. From start to
+then: 5 h 36 min.

@@ -173,6 +173,16 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 0 router markers after 33 passes; drc, lvs and routing checks pass
      - 60,728
      - ``15_release.rst``
+   * - 16
+     - as run 15 (039e8b5, flow 12cc8cd: port budgets on parasitics, clk_cfg root delay from the paths between the trees, region pads, slew repair after the timing repairs)
+     - clean ``make signoff``; detailed routing reached, not finished in the session; no sign-off
+     - +21.8 (global route, its own estimate); -0.56 (probe on global-route parasitics)
+     - 0.0 (global route)
+     - -11.4 (global route, func); -17.9 (probe, FF, shift); 1,376 delay cells at the tree stage
+     - 0
+     - router at 1 marker (an M2 short) from its 20th pass on
+     - 60,744 (the synthesis report; sign-off's count not run)
+     - ``16_release.rst``
 
 Before run 11, two clean starts of its flow were stopped at global route, one
 with a 20 ps hold margin at global route and one with 20 ps at the tree stage;

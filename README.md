@@ -33,14 +33,26 @@ commit 0af3834) remains the last release; no release is made from run 15. Figure
 a55e93b) where the row says so and from earlier runs where named; later commits change documents, the pending
 list and run records only.
 
+Run 16 (record `runs/16_release.rst`), a clean `make signoff` of 039e8b5 with the flow of 12cc8cd, lays out the
+same RTL with the flow mended where run 15's sign-off found misses that the flow had passed: the port budgets'
+reference register is chosen with parasitics in place at every stage, the clk_cfg root delay in `shift` follows the
+hold slack of the paths out of the clk_cfg tree, the regions are padded toward the trunk plan, slew is repaired
+again after the timing repairs at global route, and `make timing-final` reads the routed design as sign-off does
+(on run 15's routed database it fails on the same setup and hold misses as sign-off). Run 16 reached detailed
+routing with no overflow, every region within 25 ps of the plan at the tree stage and no slew pin over at global
+route; its router had not cleared its last marker when this README was written, so it has no routed database and
+no sign-off, and no figure below comes from it. Its record gives the tree stage, global route and a probe of the
+database that detailed routing starts from (setup at SS -0.56 ps, the input port paths of run 15's miss +68.8 ps,
+the `cfg_ack` output hold in `shift` +63.0 ps at FF, hold in `shift` at FF -17.9 ps, all on global-route parasitics).
+
 Run 14 (record `runs/14_release.rst`) was the release run before; runs 12 and 13 did not reach a routed database
 (records `runs/12_interrupted.rst`, `runs/13_padding.rst`). The flow commits since release 1.1: b8f5174 holds the
 tree's ungated stage buffers in place, 10e2215 repairs slew with a margin and the nets held constant by case
 analysis at global route, cecb564 adds hold and slew swaps to the repair stage on the routed database, ff24cf7
 keeps the tree's delay padding from raising the insertion, 693dfd3 ends global route with threshold swaps for
-setup, 64aae95, 9861d98 and 187386b fix and tidy the repair stage, and e031882 makes the route stage fail on
+setup, 64aae95, 9861d98 and 187386b fix and tidy the repair stage, e031882 makes the route stage fail on
 router markers (run 15 needed 33 passes; after the 24th, where the stage used to stop the router, six were
-left).
+left), and 349606c, bb20982 and 12cc8cd make the mends of run 16 named above.
 
 ## Targets
 
@@ -113,8 +125,8 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
-`bash .ci/run` took about 1,230 s from a clean clone with an empty HOME (13 passed, 0 failed, commit a55e93b,
-08:21 to 08:41 UTC), most of it synthesis and placement.
+`bash .ci/run` took 1,452 s from a clean clone with an empty HOME (13 passed, 0 failed, commit 039e8b5,
+15:41:40 to 16:05:52 UTC, beside the first stages of run 16), most of it synthesis and placement.
 
 ## Repository
 
@@ -130,7 +142,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `scripts/` | the floorplan and scan check, the chain shift, the clock targets, the final timing check, the trunk comparison, the hand-off views and their check, the SRAM hold report, the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
-| `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
+| `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), the timing probe of run 16's database before detailed routing with its excerpts (`runs/16_grt_probe/`, outside `make` and CI, run with the flow of 039e8b5), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
 
 ## Closed and open
 
@@ -159,12 +171,16 @@ reason):
 * Setup at SS, -4.0 ps on 10 paths from `tl1_data` into `u_ingress1.head_data`: the input budget counts from the
   clk_core reference register (a mapper flop at 324.6 ps) while the ingress branch captures at 283.9 ps, and four
   HB4 hold cells stand on each path for the input hold budget. The flow's own final report reads +0.39 ps, so the
-  repair stage does not see it. Met in run 14 (+0.28 ps).
+  repair stage does not see it. Met in run 14 (+0.28 ps). Mend, not yet through sign-off: every stage after the
+  tree reads the constraints with parasitics in place, and `make timing-final` reads the routed design as sign-off
+  does; run 16's probe reads these paths at +68.8 ps before detailed routing.
 * Hold at FF, -12.4 ps in `func` (9 endpoints, inside the mapper) and -45.0 ps in `shift` (33), and at TT -15.7 ps
   in `shift` (1): the `shift` misses run from `u_regs.timeout` on the clk_cfg tree into `u_replay_ctrl.timeout`,
   whose local gate and flops sit at the east edge at the end of the ungated gates' branch. The `cfg_ack` output
   hold in `shift` (-17.9 ps at FF, -4.2 at TT) has the same cause: in `shift` the clk_cfg tree stays 24.3 ps ahead
-  of the clk_core tree at SS, under the shift session's 30 ps threshold for a root delay buffer. The repair stage
+  of the clk_core tree at SS, under the shift session's 30 ps threshold for a root delay buffer. Mend, not yet through sign-off: the shift
+  sessions add root buffers while the hold slack of the paths out of the clk_cfg tree is under 10 ps (run 16:
+  six at the tree stage and one after global route; its probe reads the `cfg_ack` output hold at +63.0 ps at FF). The repair stage
   on the routed database slowed 306 cells and cannot add a delay cell. Tries: launch flops to RVT (run 10), an
   insertion repair after routing (run 10: about three million router markers), larger hold margins (run 11's
   stopped starts), a second insertion repair on run 11's routed database (stopped by DRT-1231, run 12 record),
@@ -175,20 +191,28 @@ reason):
   mapper's local gate copies (run 14: 32 pins, worst 432.8 ps). Tries: scan_en buffering at placement, the local gate
   copies' SE repair (954c0f1), slew repair with a 20% margin and the constant nets at global route (10e2215; one
   pin over at the end of global route in run 15), and faster flavours for the drivers in the repair stage (cecb564;
-  all 26 made faster in run 15). The repair stage adds no buffer.
+  all 26 made faster in run 15). The repair stage adds no buffer. Global route now repairs slew once more after its
+  timing repairs, and the constant nets to 40% under the limit (run 16: no pin over at its end); not yet through
+  sign-off.
 * clk_core insertion at SS, 366.0 ps against 350 (TT 297.5, FF 263.1; run 14: 369.6), at `u_replay_ctrl.timeout`,
   and lanes 0 and 1 under the trunk plan at SS (51.6 and 26.2 ps against 25; lane 0 31.6 ps at FF). At the tree
   stage insertion was 354.2 ps and lane 0 already 38.0 ps under the plan: padding balances every sink, and the
   plan sets lane 0 20 ps after the other lanes. The routed region means moved by -21.9 to +2.9 ps from the tree
   stage. Tries at insertion: run 8's tree, run 9's structure, a BUFx24 tree, the held stage buffers (b8f5174), and
-  the padding bound (ff24cf7). No try at the regions yet.
+  the padding bound (ff24cf7). Mend for the regions, not yet through sign-off: the tree stage pads each region
+  toward the plan (run 16 at the tree stage: every region within 25 ps at SS and FF, lane 0 -0.3 ps at SS; its
+  insertion there is 367.6 ps at SS, the bank's pad 13.4 ps over run 15's tree stage).
 * Setup before the repair stage: -92.5 ps at SS on run 15's routed design against +20.2 ps at global route with a
   20 ps margin there (run 14: -131.1 against +20.4); 66 threshold swaps met it in the flow's own report.
 * Detailed routing took 33 passes and 3 h 43 min in run 15 (run 14: 20, 3 h 00 min); from the 11th pass on a few
   the count stayed under 100, mostly M2 and M3 shorts, spacing and end-of-line keep-outs (the router's per-layer table at
   46 markers).
-* `flow/eco.tcl`, `flow/eco_apply.tcl` and `flow/final.tcl` each repeat the same extraction and slack report
-  sequence; it is left for the next change to those stages.
+* `flow/eco.tcl` and `flow/final.tcl` each extract the routed design, and the second extraction repeats the
+  first on the same wires, since the swaps between them keep every wire; it is left for the next change to
+  those stages.
+* The shift sessions repair hold on placement estimates, since on global-route parasitics the resizer stopped on
+  EST-0104 after the clk_cfg root buffers. In run 16 the session after global route read hold in `shift` +9.78 ps
+  there, and the probe on global-route parasitics -17.9 ps at FF (`u_regs.width[1]` into `u_replay_ctrl.width[1]`).
 * The bench's lane buffer depth constant is 2 while the design's `LANE_BUFFER_DEPTH` is 1, which leaves the bench's
   lane skew check looser than it could be. After a late ack at x4 the lanes are idle about 17 cycles while flit 25
   is built; the interface allows valid to fall between words, and the bench does not treat it as a failure.
