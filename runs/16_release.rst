@@ -178,7 +178,7 @@ pass: 56,250, 18,237, 15,922, 2,796, 1,003, 379, 239, 163, 102, 78, 40, 36,
 27, 27, 6, 6, 3, 3, 3, then 1 (a short on M2) from the 20th pass on
 (run 15: 57,006, 17,773, 15,783, 2,340, 773, and 0 in its 33rd pass). The
 first three passes took 27, 32 and 29 minutes (35.5 GB peak); from the 20th
-on, each took 9 s to 5 min. When this record was
+on, each took 9 s to 6 min, but the 40th, 28 min. When this record was
 written, at 21:17 UTC, 42 passes had ended, every one from the 20th on with
 that one marker, and the 43rd was running; the session ended before detailed
 routing did, which ended the run. The router's limit is 64 passes, and the

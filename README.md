@@ -41,7 +41,8 @@ again after the timing repairs at global route, and `make timing-final` reads th
 (on run 15's routed database it fails on the same setup and hold misses as sign-off). Run 16 reached detailed
 routing with no overflow, every region within 25 ps of the plan at the tree stage and no slew pin over at global
 route; its router had not cleared its last marker when this README was written, so it has no routed database and
-no sign-off, and no figure below comes from it. Its record gives the tree stage, global route and a probe of the
+no sign-off; the targets table and the pending list keep run 15's figures, and the open items below name run
+16's only as estimates before detailed routing. Its record gives the tree stage, global route and a probe of the
 database that detailed routing starts from (setup at SS -0.56 ps, the input port paths of run 15's miss +68.8 ps,
 the `cfg_ack` output hold in `shift` +63.0 ps at FF, hold in `shift` at FF -17.9 ps, all on global-route parasitics).
 
@@ -178,10 +179,10 @@ reason):
   in `shift` (1): the `shift` misses run from `u_regs.timeout` on the clk_cfg tree into `u_replay_ctrl.timeout`,
   whose local gate and flops sit at the east edge at the end of the ungated gates' branch. The `cfg_ack` output
   hold in `shift` (-17.9 ps at FF, -4.2 at TT) has the same cause: in `shift` the clk_cfg tree stays 24.3 ps ahead
-  of the clk_core tree at SS, under the shift session's 30 ps threshold for a root delay buffer. Mend, not yet through sign-off: the shift
-  sessions add root buffers while the hold slack of the paths out of the clk_cfg tree is under 10 ps (run 16:
-  six at the tree stage and one after global route; its probe reads the `cfg_ack` output hold at +63.0 ps at FF). The repair stage
-  on the routed database slowed 306 cells and cannot add a delay cell. Tries: launch flops to RVT (run 10), an
+  of the clk_core tree at SS, under the shift session's 30 ps threshold for a root delay buffer. Mend, not yet
+  through sign-off: the shift sessions add root buffers while the hold slack of the paths out of the clk_cfg tree
+  is under 10 ps (run 16: six at the tree stage and one after global route; its probe reads the `cfg_ack` output
+  hold at +63.0 ps at FF). The repair stage on the routed database slowed 306 cells and cannot add a delay cell. Tries: launch flops to RVT (run 10), an
   insertion repair after routing (run 10: about three million router markers), larger hold margins (run 11's
   stopped starts), a second insertion repair on run 11's routed database (stopped by DRT-1231, run 12 record),
   cell-by-cell flavour swaps (cecb564), and a third insertion repair on a copy of run 15's routed database (14
