@@ -107,10 +107,20 @@ grt: $(BUILD_DIR)/7_grt.odb
 $(BUILD_DIR)/route.sum: $(BUILD_DIR)/7_grt.odb flow/shift_hold.tcl flow/clock_procs.tcl $(FUNC_SDC) flow/route.tcl flow/layer_reserves.tcl flow/setup.tcl flow/lib.tcl constraints/flm_shift.sdc FORCE
 	$(checksum)
 
-# hold repair in shift in a session of its own, then fill and detailed route
-$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/route.sum
+# hold repair in shift in a session of its own, then fill and detailed route up to the router's 17th pass
+$(BUILD_DIR)/8_route_drt.odb: $(BUILD_DIR)/route.sum
 	SHIFT_FROM=7_grt SHIFT_TO=7_grt_shift SHIFT_REPORT=route_shift SHIFT_PARASITICS=global_routing $(call run_openroad,flow/shift_hold.tcl,10_route_shift)
 	$(call run_openroad,flow/route.tcl,10_route)
+
+# the router's report is written beside the database
+$(REPORT_DIR)/route_drc.rpt: $(BUILD_DIR)/8_route_drt.odb ;
+
+# the nets at the markers left are routed again, and the stage fails on any marker then left
+$(BUILD_DIR)/route_clean.sum: $(BUILD_DIR)/8_route_drt.odb $(REPORT_DIR)/route_drc.rpt flow/route_clean.tcl flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
+	$(checksum)
+
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/route_clean.sum
+	$(call run_openroad,flow/route_clean.tcl,10_route_clean)
 
 route: $(BUILD_DIR)/8_route.odb
 
