@@ -183,6 +183,16 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - router at 1 marker (an M2 short) from its 20th pass on
      - 60,744 (the synthesis report; sign-off's count not run)
      - ``16_release.rst``
+   * - 17
+     - as run 15 (cce9e3b: run 16's flow, route stage in two)
+     - clean run; detailed routing reached, the session ended before sign-off
+     - +21.8 (global route, its own estimate, as run 16)
+     - 0.0 (global route)
+     - -11.4 (global route, func, as run 16)
+     - 0
+     - 4 router markers after 17 passes (4 h 02 min); their seven nets being routed again when the session ended
+     - 60,744 (the synthesis report; sign-off's count not run)
+     - ``17_release.rst``
 
 Before run 11, two clean starts of its flow were stopped at global route, one
 with a 20 ps hold margin at global route and one with 20 ps at the tree stage;

@@ -40,9 +40,15 @@ hold slack of the paths out of the clk_cfg tree, the regions are padded toward t
 again after the timing repairs at global route, and `make timing-final` reads the routed design as sign-off does
 (on run 15's routed database it fails on the same setup and hold misses as sign-off). Run 16 reached detailed
 routing with no overflow, every region within 25 ps of the plan at the tree stage and no slew pin over at global
-route; its router had not cleared its last marker when this README was written, so it has no routed database and
-no sign-off; the targets table and the pending list keep run 15's figures, and the open items below name run
-16's only as estimates before detailed routing. Its record gives the tree stage, global route and a probe of the
+route, and its router kept one marker from its 20th pass to its 42nd, when the session ended. Run 17 (record
+`runs/17_release.rst`), a clean run of the same flow with the route stage in two (cce9e3b: the router stops after
+its 17th pass, and a stage of its own reroutes the nets at the markers left), repeated run 16's figures up to
+detailed routing; its router left four markers in one spot after its 17th pass (4 h 02 min on ten threads; the
+first four passes 2 h 11 min, the 10th to 16th 8 to 16 min each, from the 11th with cpu time about equal to
+elapsed time), and the new stage's reroute of the seven nets that the markers name stopped on DRT-1231 (a pin
+without access point) at two SE pins of untouched nets elsewhere on the die, so the run ended without a routed
+database. Neither run has a routed database through sign-off, so the targets table and the pending list keep run 15's figures, and the open items below name run 16's only as
+estimates before detailed routing. Run 16's record gives the tree stage, global route and a probe of the
 database that detailed routing starts from (setup at SS -0.56 ps, the input port paths of run 15's miss +68.8 ps,
 the `cfg_ack` output hold in `shift` +63.0 ps at FF, hold in `shift` at FF -17.9 ps, all on global-route parasitics).
 
@@ -53,7 +59,8 @@ analysis at global route, cecb564 adds hold and slew swaps to the repair stage o
 keeps the tree's delay padding from raising the insertion, 693dfd3 ends global route with threshold swaps for
 setup, 64aae95, 9861d98 and 187386b fix and tidy the repair stage, e031882 makes the route stage fail on
 router markers (run 15 needed 33 passes; after the 24th, where the stage used to stop the router, six were
-left), and 349606c, bb20982 and 12cc8cd make the mends of run 16 named above.
+left), 349606c, bb20982 and 12cc8cd make the mends of run 16 named above, and cce9e3b splits the route stage as
+run 17 ran it.
 
 ## Targets
 
@@ -110,7 +117,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model self-test and cases, `signoff run signoff/flm.toml --only lock,design,bench,coverage,mutants`, the lane depth count, the four-state reset run, and `make ci-place`; its last line is `N passed, N failed` |
-| `make` | the whole flow to GDS: synthesis, scan flop swap, floorplan, power grid, placement with scan stitching, timing repair, clock tree with the scan chains reordered by clock leaf, global route, detailed route, repair on extracted parasitics by threshold-flavour swaps that keep every routed wire (`make eco`), final database and GDS; each stage is saved under `build/flow/` and redone only when its inputs' content changes |
+| `make` | the whole flow to GDS: synthesis, scan flop swap, floorplan, power grid, placement with scan stitching, timing repair, clock tree with the scan chains reordered by clock leaf, global route, detailed route to the router's 17th pass with the nets at the markers left routed again (`make route`), repair on extracted parasitics by threshold-flavour swaps that keep every routed wire (`make eco`), final database and GDS; each stage is saved under `build/flow/` and redone only when its inputs' content changes |
 | `make signoff` | `make`, then the whole `signoff run` (its figures into `runs/signoff.csv`) beside every project check on the routed design, the hand-off views with their check, and the layout picture (hours; outside CI) |
 | `make ci-place` | the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the chain shift with its broken copy |
 | `make timing-final` | setup and hold of the routed design, output ports included, in one session for each corner and mode, with the flow's extraction read before the constraints as sign-off reads its own; any negative slack fails |
@@ -126,8 +133,8 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
-`bash .ci/run` took 1,452 s from a clean clone with an empty HOME (13 passed, 0 failed, commit 039e8b5,
-15:41:40 to 16:05:52 UTC, beside the first stages of run 16), most of it synthesis and placement.
+`bash .ci/run` took 1,450 s from a clean clone with an empty HOME (13 passed, 0 failed, commit cce9e3b,
+21:59:20 to 22:23:30 UTC, beside the first stages of run 17), most of it synthesis and placement.
 
 ## Repository
 
@@ -143,7 +150,8 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `scripts/` | the floorplan and scan check, the chain shift, the clock targets, the final timing check, the trunk comparison, the hand-off views and their check, the SRAM hold report, the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
-| `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), the timing probe of run 16's database before detailed routing with its excerpts (`runs/16_grt_probe/`, outside `make` and CI, run with the flow of 039e8b5), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
+| `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), the timing probe of run 16's database before detailed routing with its excerpts (`runs/16_grt_probe/`, outside `make` and CI, run with the flow of 039e8b5), run 17's router report after its 17th pass (`runs/17_route_drc.rpt`), the marker-clearing trial on run 17's
+routed database (`runs/17_clean_trial/`, outside `make` and CI, run with the flow of cce9e3b), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
 
 ## Closed and open
 
@@ -205,9 +213,18 @@ reason):
   insertion there is 367.6 ps at SS, the bank's pad 13.4 ps over run 15's tree stage).
 * Setup before the repair stage: -92.5 ps at SS on run 15's routed design against +20.2 ps at global route with a
   20 ps margin there (run 14: -131.1 against +20.4); 66 threshold swaps met it in the flow's own report.
-* Detailed routing took 33 passes and 3 h 43 min in run 15 (run 14: 20, 3 h 00 min); from the 11th pass on a few
-  the count stayed under 100, mostly M2 and M3 shorts, spacing and end-of-line keep-outs (the router's per-layer table at
-  46 markers).
+* Detailed routing is the longest stage and now keeps a whole run from fitting a working session. It took 33 passes
+  and 3 h 43 min in run 15 (run 14: 20, 3 h 00 min); run 16's router kept one M2 short from its 20th pass to its
+  42nd; run 17's first four passes took 2 h 11 min and its 10th to 16th 8 to 16 min each, from the 11th with cpu
+  time about equal to elapsed time, so a few windows bound them (markers after the 13th pass: 66, against run 16's 27; after the
+  17th: 4). A clean run from synthesis to the end of the router's 17th pass took 5 h 07 min on this machine. The
+  route stage now stops the router after its 17th pass and reroutes the nets at the markers left (cce9e3b); on
+  run 17 that reroute stopped on DRT-1231 at `u_ingress0.head_data[143]/SE` and `u_shifter.window_q[518]/SE`,
+  on scan enable branches that it had not touched (run 15's insertion trial stopped on the second pin too), so
+  the stage must also reroute the nets of such pins. A trial that took those two nets out as well
+  (`runs/17_clean_trial/`, outside `make` and CI, run with the flow of cce9e3b) passed that point of the router's
+  first pass and was half through it, with 234 markers so far, when the session ended; it is not known whether it
+  would have cleared them.
 * `flow/eco.tcl` and `flow/final.tcl` each extract the routed design, and the second extraction repeats the
   first on the same wires, since the swaps between them keep every wire; it is left for the next change to
   those stages.
