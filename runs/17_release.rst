@@ -1,6 +1,6 @@
-==================================================================
-Run 17: the mended flow with the router's last markers cleared
-==================================================================
+=========================================
+Run 17: the mended flow, route stage in two
+=========================================
 
 Run 17 lays out the same RTL as runs 15 and 16 with run 16's flow and a route
 stage in two parts. It is a clean clone of commit c0da34a with an empty
@@ -14,8 +14,8 @@ The flow change against run 16
 Run 16's router reached one marker (a short on M2) in its 20th pass and kept
 it through the 42nd, when the session ended; the route stage fails on any
 marker, so run 16 had no routed database. The router's schedule rips up every
-net again in its 18th, 26th, 34th, 42nd, 50th and 58th passes (about 28 min
-each here), and its other passes repair only around markers. cce9e3b splits
+net again in its 18th, 26th, 34th, 42nd, 50th and 58th passes, and its other
+passes repair only around markers. cce9e3b splits
 the route stage:
 
 * ``flow/route.tcl`` routes up to the router's 17th pass
@@ -51,7 +51,7 @@ pin over), and the route shift session (one root buffer, 90 hold cells).
 Detailed routing
 ================
 
-Detailed routing started on ten threads at about 22:56 UTC. Markers and time
+Detailed routing started on ten threads at about 22:55 UTC. Markers and time
 of each pass (run 16's markers in brackets):
 
 .. list-table::
@@ -144,10 +144,12 @@ untouched scan enable branches far from the markers:
 must, and ``make signoff`` ended there with no routed database. ``8_route_drt``
 and its report are kept in the build folder.
 
-A trial outside ``make`` (``runs/17_clean_trial/route_clean_trial.tcl``, the
-stage's script with the nets named in ``EXTRA_NETS`` taken out in the first
-round as well, run from the project root with BUILD_DIR holding a link to
-``8_route_drt.odb`` and REPORT_DIR the router's report) started at 03:16 UTC
+A trial outside ``make`` (the stage's script with the nets named in
+``EXTRA_NETS`` taken out in the first round as well: ``patch -o
+route_clean_trial.tcl flow/route_clean.tcl
+runs/17_clean_trial/route_clean_trial.patch`` at cce9e3b, run from the project
+root with BUILD_DIR holding a link to ``8_route_drt.odb`` and REPORT_DIR the
+router's report) started at 03:16 UTC
 with ``EXTRA_NETS="net14021 net14169"``. Its first round took out nine nets'
 wires; the router's first pass began at 03:23 and passed the point where the
 stage had stopped without DRT-1231: at 03:36 it was half through that pass

@@ -185,12 +185,12 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - ``16_release.rst``
    * - 17
      - as run 15 (cce9e3b: run 16's flow, route stage in two)
-     - clean run; detailed routing reached, the session ended before sign-off
+     - clean run; detailed routing to its 17th pass; the marker-clearing stage stopped on DRT-1231; no sign-off
      - +21.8 (global route, its own estimate, as run 16)
      - 0.0 (global route)
      - -11.4 (global route, func, as run 16)
      - 0
-     - 4 router markers after 17 passes (4 h 02 min); their seven nets being routed again when the session ended
+     - 4 router markers after 17 passes (4 h 02 min); rerouting their seven nets stopped on DRT-1231 at two SE pins
      - 60,744 (the synthesis report; sign-off's count not run)
      - ``17_release.rst``
 

@@ -151,7 +151,8 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `signoff/` | the sign-off configuration, the locked limits, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
 | `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), the timing probe of run 16's database before detailed routing with its excerpts (`runs/16_grt_probe/`, outside `make` and CI, run with the flow of 039e8b5), run 17's router report after its 17th pass (`runs/17_route_drc.rpt`), the marker-clearing trial on run 17's
-routed database (`runs/17_clean_trial/`, outside `make` and CI, run with the flow of cce9e3b), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
+routed database (`runs/17_clean_trial/`: a patch to `flow/route_clean.tcl` at cce9e3b and the trial's log excerpt,
+outside `make` and CI), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
 
 ## Closed and open
 
@@ -222,7 +223,7 @@ reason):
   run 17 that reroute stopped on DRT-1231 at `u_ingress0.head_data[143]/SE` and `u_shifter.window_q[518]/SE`,
   on scan enable branches that it had not touched (run 15's insertion trial stopped on the second pin too), so
   the stage must also reroute the nets of such pins. A trial that took those two nets out as well
-  (`runs/17_clean_trial/`, outside `make` and CI, run with the flow of cce9e3b) passed that point of the router's
+  (`runs/17_clean_trial/`, a patch to the stage's script at cce9e3b, outside `make` and CI) passed that point of the router's
   first pass and was half through it, with 234 markers so far, when the session ended; it is not known whether it
   would have cleared them.
 * `flow/eco.tcl` and `flow/final.tcl` each extract the routed design, and the second extraction repeats the
