@@ -116,11 +116,12 @@ $(BUILD_DIR)/8_route_drt.odb: $(BUILD_DIR)/route.sum
 $(REPORT_DIR)/route_drc.rpt: $(BUILD_DIR)/8_route_drt.odb ;
 
 # the nets at the markers left are routed again, and the stage fails on any marker then left
-$(BUILD_DIR)/route_clean.sum: $(BUILD_DIR)/8_route_drt.odb $(REPORT_DIR)/route_drc.rpt flow/route_clean.tcl flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
+$(BUILD_DIR)/route_clean.sum: $(BUILD_DIR)/8_route_drt.odb $(REPORT_DIR)/route_drc.rpt flow/route_clean.tcl flow/route_clean.sh flow/setup.tcl flow/lib.tcl $(FUNC_SDC) FORCE
 	$(checksum)
 
+# (route_clean.sh starts the stage again from 8_route_drt when the router stops on a pin without access point)
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/route_clean.sum
-	$(call run_openroad,flow/route_clean.tcl,10_route_clean)
+	sh flow/route_clean.sh "$(OPENROAD)" 10_route_clean
 
 route: $(BUILD_DIR)/8_route.odb
 

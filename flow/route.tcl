@@ -2,8 +2,10 @@ source flow/setup.tcl
 open_stage 7_grt_shift both
 set start [clock seconds]
 
-# detailed routing is the longest stage and gets ten threads, fixed so that runs repeat
-set_thread_count 10
+# detailed routing is the longest stage and gets fourteen of the fifteen cores, fixed so that runs repeat;
+# its first passes keep every thread busy, and its memory (35 to 36 GB at ten threads) lies mostly in the
+# design, not in the threads
+set_thread_count 14
 
 # global route again with the global route stage's layer reserves
 source flow/layer_reserves.tcl

@@ -2,8 +2,8 @@ source flow/setup.tcl
 open_stage 8_route_drt
 set start [clock seconds]
 
-# the same ten threads as detailed routing, fixed so that runs repeat
-set_thread_count 10
+# the same fourteen threads as detailed routing, fixed so that runs repeat
+set_thread_count 14
 set block [ord::get_db_block]
 
 # the router's report: each marker's type, its sources (net:NAME, inst:NAME, ...) and its box; every line
@@ -91,6 +91,45 @@ proc marker_nets {markers round} {
   return $nets
 }
 
+# pins at which an earlier try of this stage stopped on DRT-1231 (flow/route_clean.sh), one INST/PIN a
+# line: the nets of these pins are taken out in the first round too; a name that the database does not
+# hold stops the stage
+proc pin_nets {file} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $file]} {
+    error "no pin list $file"
+  }
+  set f [open $file]
+  set lines [split [read $f] \n]
+  close $f
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set cut [string last / $name]
+    if {$cut < 1} {
+      error "pin list line is not INST/PIN: $line"
+    }
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "pin list names instance of $name, which the database does not hold"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "pin list names pin $name, which the database does not hold or which has no net"
+    }
+    add_net nets [$iterm getNet]
+  }
+  return $nets
+}
+set pin_nets [dict create]
+if {[info exists ::env(ROUTE_CLEAN_PINS)]} {
+  set pin_nets [pin_nets $::env(ROUTE_CLEAN_PINS)]
+  puts "nets of pins that stopped an earlier try: [dict keys $pin_nets]"
+}
+
 # three rounds at most: the wires of the nets at the markers are taken out and routed again from the
 # global route's guides, which the database keeps; the router, finding the rest routed, routes only
 # those nets in its opening passes and repairs no more than markers after them
@@ -105,6 +144,9 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "  $marker"
   }
   set nets [marker_nets $markers $round]
+  if {$round == 1} {
+    set nets [dict merge $nets $pin_nets]
+  }
   set destroyed 0
   dict for {name net} $nets {
     set wire [$net getWire]

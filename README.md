@@ -116,8 +116,8 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test and cases, `signoff run signoff/flm.toml --only lock,design,bench,coverage,mutants`, the lane depth count, the four-state reset run, and `make ci-place`; its last line is `N passed, N failed` |
-| `make` | the whole flow to GDS: synthesis, scan flop swap, floorplan, power grid, placement with scan stitching, timing repair, clock tree with the scan chains reordered by clock leaf, global route, detailed route to the router's 17th pass with the nets at the markers left routed again (`make route`), repair on extracted parasitics by threshold-flavour swaps that keep every routed wire (`make eco`), final database and GDS; each stage is saved under `build/flow/` and redone only when its inputs' content changes |
+| `bash .ci/run` | the test command: model self-test and cases, `signoff run signoff/flm.toml --only lock,design,bench,coverage,mutants`, the lane depth count, the marker-clearing driver's test (`tests/route_clean/run.sh`, with a stand-in for OpenROAD), the four-state reset run, and `make ci-place`; its last line is `N passed, N failed` |
+| `make` | the whole flow to GDS: synthesis, scan flop swap, floorplan, power grid, placement with scan stitching, timing repair, clock tree with the scan chains reordered by clock leaf, global route, detailed route to the router's 17th pass with the nets at the markers left routed again (`make route`; a try that stops on a pin without access point, DRT-1231, starts again with that pin's net taken out too, five tries at most), repair on extracted parasitics by threshold-flavour swaps that keep every routed wire (`make eco`), final database and GDS; each stage is saved under `build/flow/` and redone only when its inputs' content changes |
 | `make signoff` | `make`, then the whole `signoff run` (its figures into `runs/signoff.csv`) beside every project check on the routed design, the hand-off views with their check, and the layout picture (hours; outside CI) |
 | `make ci-place` | the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the chain shift with its broken copy |
 | `make timing-final` | setup and hold of the routed design, output ports included, in one session for each corner and mode, with the flow's extraction read before the constraints as sign-off reads its own; any negative slack fails |
