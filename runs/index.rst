@@ -193,6 +193,16 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 4 router markers after 17 passes (4 h 02 min); rerouting their seven nets stopped on DRT-1231 at two SE pins
      - 60,744 (the synthesis report; sign-off's count not run)
      - ``17_release.rst``
+   * - 18
+     - as run 15 (3d834c7: run 17's flow, the clearing stage started again on DRT-1231, routing on fourteen threads)
+     - clean run; detailed routing to its 17th pass (3 h 14 min); the clearing stage's second try still routing when the session ended; no sign-off
+     - +21.8 (global route, its own estimate, as runs 16 and 17)
+     - 0.0 (global route)
+     - -11.4 (global route, func, as runs 16 and 17)
+     - 0
+     - 4 router markers after 17 passes, as run 17; rerouting their nets cleared 3 in one round, the M3 spacing marker to VSS came back
+     - 60,744 (the synthesis report; sign-off's count not run)
+     - ``18_release.rst``
 
 Before run 11, two clean starts of its flow were stopped at global route, one
 with a 20 ps hold margin at global route and one with 20 ps at the tree stage;

@@ -52,6 +52,15 @@ estimates before detailed routing. Run 16's record gives the tree stage, global 
 database that detailed routing starts from (setup at SS -0.56 ps, the input port paths of run 15's miss +68.8 ps,
 the `cfg_ack` output hold in `shift` +63.0 ps at FF, hold in `shift` at FF -17.9 ps, all on global-route parasitics).
 
+Run 18 (record `runs/18_release.rst`), a clean run of 3d834c7 (the clearing stage started again, from the
+database that the router left, when the router stops on a pin without access point, with that pin's net taken out
+too; detailed routing on fourteen threads), repeated run 17 up to the router's 17th pass, marker for marker, in
+3 h 14 min in place of 4 h 02 min. Its clearing stage's first try stopped on DRT-1231 at run 17's two SE pins; the
+second took out nine nets, got past that point, and cleared three of the four markers in one round (57 min of
+router); the fourth, an M3 spacing marker between the scan enable branch `net9575` and VSS, came back in the same
+place, and the second round (63 nets) was routing when the session was landed, which ended it. Run 18 thus has no routed database
+through sign-off either; its `8_route_drt` is kept in the build folder of the machine that ran it.
+
 Run 14 (record `runs/14_release.rst`) was the release run before; runs 12 and 13 did not reach a routed database
 (records `runs/12_interrupted.rst`, `runs/13_padding.rst`). The flow commits since release 1.1: b8f5174 holds the
 tree's ungated stage buffers in place, 10e2215 repairs slew with a margin and the nets held constant by case
@@ -59,8 +68,8 @@ analysis at global route, cecb564 adds hold and slew swaps to the repair stage o
 keeps the tree's delay padding from raising the insertion, 693dfd3 ends global route with threshold swaps for
 setup, 64aae95, 9861d98 and 187386b fix and tidy the repair stage, e031882 makes the route stage fail on
 router markers (run 15 needed 33 passes; after the 24th, where the stage used to stop the router, six were
-left), 349606c, bb20982 and 12cc8cd make the mends of run 16 named above, and cce9e3b splits the route stage as
-run 17 ran it.
+left), 349606c, bb20982 and 12cc8cd make the mends of run 16 named above, cce9e3b splits the route stage as
+run 17 ran it, and 3d834c7 starts the clearing stage again on DRT-1231 and routes on fourteen threads.
 
 ## Targets
 
@@ -133,8 +142,8 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
-`bash .ci/run` took 1,450 s from a clean clone with an empty HOME (13 passed, 0 failed, commit cce9e3b,
-21:59:20 to 22:23:30 UTC, beside the first stages of run 17), most of it synthesis and placement.
+`bash .ci/run` took 1,922 s from a clean clone with an empty HOME (14 passed, 0 failed, commit 3d834c7,
+04:22:07 to 04:54:09 UTC, beside the placement and tree stages of run 18), most of it synthesis and placement.
 
 ## Repository
 
@@ -150,7 +159,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `scripts/` | the floorplan and scan check, the chain shift, the clock targets, the final timing check, the trunk comparison, the hand-off views and their check, the SRAM hold report, the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
-| `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), the timing probe of run 16's database before detailed routing with its excerpts (`runs/16_grt_probe/`, outside `make` and CI, run with the flow of 039e8b5), run 17's router report after its 17th pass (`runs/17_route_drc.rpt`), the marker-clearing trial on run 17's
+| `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), the timing probe of run 16's database before detailed routing with its excerpts (`runs/16_grt_probe/`, outside `make` and CI, run with the flow of 039e8b5), run 17's router report after its 17th pass (`runs/17_route_drc.rpt`; run 18's was the same), the grep excerpt of run 18's marker-clearing logs (`runs/18_clean_excerpt.txt`), the marker-clearing trial on run 17's
 routed database (`runs/17_clean_trial/`: a patch to `flow/route_clean.tcl` at cce9e3b and the trial's log excerpt,
 outside `make` and CI), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
 
@@ -225,7 +234,15 @@ reason):
   the stage must also reroute the nets of such pins. A trial that took those two nets out as well
   (`runs/17_clean_trial/`, a patch to the stage's script at cce9e3b, outside `make` and CI) passed that point of the router's
   first pass and was half through it, with 234 markers so far, when the session ended; it is not known whether it
-  would have cleared them.
+  would have cleared them. Run 18 (3d834c7) starts the stage again on DRT-1231 with the named pins' nets taken out
+  too, and routes on fourteen threads: its 17 passes took 3 h 14 min, with the same markers as run 17 after each
+  (the 10th to 17th pass nearly as long as run 17's), and the clearing stage's second try took out nine nets' wires;
+  its router then left 607, 411 and 418 markers after its first three passes (16, 16 and 4 min; the first two
+  visit every window), 5 after the fourth and 1 from the ninth to the round's end (57 min in all): the M3 spacing marker
+  between `net9575` and VSS, in the same place as before. The second round (63 nets) was cut off by the end of
+  the session. What the VSS shape there is, and why the router keeps that net against it, is the next thing to
+  read. From synthesis to the end of the router's 17th pass run 18 took 4 h 31 min;
+  a whole run with the clearing stage and sign-off does not yet fit a six-hour working session.
 * `flow/eco.tcl` and `flow/final.tcl` each extract the routed design, and the second extraction repeats the
   first on the same wires, since the swaps between them keep every wire; it is left for the next change to
   those stages.
