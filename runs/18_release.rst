@@ -144,9 +144,18 @@ nets (that net and the nets of every instance within 1 um of the marker) at
 09:59 and was in its router when the session was landed (about 10:15 UTC), which
 ended it. No routed database was saved.
 
-What the VSS shape at that spot is (a via stack of the grid or a rail) and
-why the router keeps ``net9575`` against it were not read: the database was not
-opened beside the running stage, whose router held 36 GB of the machine's 47.
+What the VSS shape there is was read afterwards from ``8_route_drt.odb`` (a
+one-thread OpenROAD session beside the stage, listing the special wires of VSS
+and the instances within 0.5 um of the marker): the supply grid's via stack
+from the M1 and M2 rails at y 50.211 to 50.229 um up to an M5 stripe at x
+188.700 to 188.820 um, with an M3 patch of shape DRCFILL at x 188.715 to
+188.805, y 50.203 to 50.237 um. The marker is the gap from that patch's east
+edge to ``net9575``'s M3 wire (x 188.805 to 188.820). ``net9575`` drives 19
+A1 pins of shifter OA22 cells (three within 2 um: ``u_shifter.cell_6460``,
+``cell_6153`` and ``cell_6701``); the cells under the stack are
+``u_shifter.cell_5058`` and ``cell_5059`` (OA22x2) and ``load_slew21765``.
+Why the router keeps the wire there, next to a patch that every other stripe
+crossing has too, was not read.
 
 Where the run stands
 ====================

@@ -240,7 +240,8 @@ reason):
   its router then left 607, 411 and 418 markers after its first three passes (16, 16 and 4 min; the first two
   visit every window), 5 after the fourth and 1 from the ninth to the round's end (57 min in all): the M3 spacing marker
   between `net9575` and VSS, in the same place as before. The second round (63 nets) was cut off by the end of
-  the session. What the VSS shape there is, and why the router keeps that net against it, is the next thing to
+  the session. The VSS shape is the M3 patch (DRCFILL) of the grid's via stack from the rails to the M5
+  stripe at x 188.7 um; why the router keeps that net's M3 wire against it, there only, is the next thing to
   read. From synthesis to the end of the router's 17th pass run 18 took 4 h 31 min;
   a whole run with the clearing stage and sign-off does not yet fit a six-hour working session.
 * `flow/eco.tcl` and `flow/final.tcl` each extract the routed design, and the second extraction repeats the
