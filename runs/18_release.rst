@@ -137,7 +137,7 @@ pins) and got past that point without DRT-1231. Markers after each pass of its
 first round (``runs/18_clean_excerpt.txt``, a grep of both tries' logs): 607,
 411, 418, 5, 3, 3, 2, 2, 1, 1, 1, 1, 1, 1. The first two passes visit every
 window (16.1 and 16.3 min), the later ones fewer (seconds to 4.2 min); the round's router took 56 min 44 s (about 09:01 to
-09:58). The marker left is the fourth of run 17's: an M3 spacing marker between ``net9575`` (a scan enable branch) and
+09:58). The marker left is the fourth of run 17's: an M3 spacing marker between ``net9575`` and
 VSS at x 188.805 to 188.820 um, y 50.203 to 50.237 um, in the same place
 after ``net9575`` was routed again. The second round took out the wires of 63
 nets (that net and the nets of every instance within 1 um of the marker) at
@@ -151,7 +151,8 @@ from the M1 and M2 rails at y 50.211 to 50.229 um up to an M5 stripe at x
 188.700 to 188.820 um, with an M3 patch of shape DRCFILL at x 188.715 to
 188.805, y 50.203 to 50.237 um. The marker is the gap from that patch's east
 edge to ``net9575``'s M3 wire (x 188.805 to 188.820). ``net9575`` drives 19
-A1 pins of shifter OA22 cells (three within 2 um: ``u_shifter.cell_6460``,
+A1 pins of shifter OA22 cells (run 17's record calls it a scan enable
+branch, which this read does not bear out) (three within 2 um: ``u_shifter.cell_6460``,
 ``cell_6153`` and ``cell_6701``); the cells under the stack are
 ``u_shifter.cell_5058`` and ``cell_5059`` (OA22x2) and ``load_slew21765``.
 Why the router keeps the wire there, next to a patch that every other stripe

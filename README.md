@@ -57,7 +57,7 @@ database that the router left, when the router stops on a pin without access poi
 too; detailed routing on fourteen threads), repeated run 17 up to the router's 17th pass, marker for marker, in
 3 h 14 min in place of 4 h 02 min. Its clearing stage's first try stopped on DRT-1231 at run 17's two SE pins; the
 second took out nine nets, got past that point, and cleared three of the four markers in one round (57 min of
-router); the fourth, an M3 spacing marker between the scan enable branch `net9575` and VSS, came back in the same
+router); the fourth, an M3 spacing marker between `net9575` (a shifter net to 19 A1 pins of OA22 cells) and VSS, came back in the same
 place, and the second round (63 nets) was routing when the session was landed, which ended it. Run 18 thus has no routed database
 through sign-off either; its `8_route_drt` is kept in the build folder of the machine that ran it.
 
