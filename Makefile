@@ -13,7 +13,7 @@ endef
 RTL := $(filter-out rtl/fakeregfile_128x64.sv,$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/flm_func.sdc constraints/flm_electrical.sdc
 
-.PHONY: all signoff synth scan floorplan pdn place repair cts grt route eco gds timing-final chain-shift chain-shift-selftest chain-shift-final four-state sram-hold sram-hold-final sram-hold-selftest clock-targets clock-targets-final clock-targets-selftest trunk-compare trunk-compare-selftest views views-check congestion ci-place check-floorplan check-floorplan-selftest early model lane-depth function picture picture-routed clean FORCE
+.PHONY: all signoff synth scan floorplan pdn place repair cts grt route eco gds timing-final chain-shift chain-shift-selftest chain-shift-final four-state bench-faults sram-hold sram-hold-final sram-hold-selftest clock-targets clock-targets-final clock-targets-selftest trunk-compare trunk-compare-selftest views views-check congestion ci-place check-floorplan check-floorplan-selftest early model lane-depth function picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -163,6 +163,10 @@ chain-shift-final: $(BUILD_DIR)/final.odb
 # four-state reset simulation of the RTL, and the same bench on broken copies that it must catch
 four-state:
 	bash tests/four_state/run.sh
+
+# the top-level bench on broken copies of the RTL, each of which one of its runs must fail
+bench-faults:
+	bash tests/bench_faults/run.sh
 
 # hold at every SRAM input at FF, from placement estimates after the tree and from extracted parasitics at the end
 sram-hold: $(BUILD_DIR)/6_cts.odb

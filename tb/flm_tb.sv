@@ -1980,6 +1980,59 @@ module flm_tb;
     check_counters($sformatf("late acks at x%0d", lanes));
   endtask
 
+  // with every lane stalled the read side stops starting flits while the packer goes on building, so the
+  // flits after the newest started one are stored but not started and their acks and NAKs match nothing
+  task automatic acks_of_unstarted(int width);
+    logic [31:0] tx_before;
+    logic [31:0] tx_stalled;
+    logic [31:0] acks_before;
+    logic [31:0] naks_before;
+    logic [31:0] ignored_before;
+    logic [31:0] acks_after;
+    logic [31:0] naks_after;
+    logic [31:0] ignored_after;
+    longint replays;
+    longint started;
+    reg_read(REG_TX_FLITS, tx_before);
+    replays = seen_replays;
+    link_start(width, 0);
+    wait_flits(20, 800);
+    lane_stall_hold = '{default: 1};
+    wait_core(200);
+
+    // the count of starts is exact while the read side stands still
+    reg_read(REG_TX_FLITS, tx_stalled);
+    started = longint'(tx_stalled - tx_before);
+    if (seen_replays != replays || started <= highest_index)
+      fail($sformatf("bench: %0d flits started with flit %0d seen and %0d replays, the epoch is not replay-free",
+                     started, highest_index, seen_replays - replays));
+    started_index = started - 1;
+    reg_read(REG_ACKS, acks_before);
+    reg_read(REG_NAKS, naks_before);
+    reg_read(REG_IGNORED, ignored_before);
+    request_nak(started, 0);
+    wait_core(2);
+    request_ack(started);
+    wait_core(2);
+    request_nak(started + 1, 0);
+    wait_core(2);
+    request_ack(started + 1);
+    wait_core(10);
+    reg_read(REG_ACKS, acks_after);
+    reg_read(REG_NAKS, naks_after);
+    reg_read(REG_IGNORED, ignored_after);
+    if (acks_after != acks_before || naks_after != naks_before || ignored_after != ignored_before + 32'd4)
+      fail($sformatf("x%0d, acks and NAKs of flits %0d and %0d, built and not started: ACKS +%0d, NAKS +%0d, IGNORED +%0d, expected +0, +0, +4",
+                     lanes_of(width), started, started + 1, acks_after - acks_before, naks_after - naks_before, ignored_after - ignored_before));
+
+    lane_stall_hold = '{default: 0};
+    wait_flits(10, 400);
+    if (highest_index < started + 1)
+      fail($sformatf("x%0d, flits %0d and %0d did not follow the stall", lanes_of(width), started, started + 1));
+    link_stop();
+    check_counters($sformatf("acks and NAKs of unstarted flits at x%0d", lanes_of(width)));
+  endtask
+
   task automatic run_replay();
     longint replays;
     longint newest;
@@ -2058,6 +2111,9 @@ module flm_tb;
 
     link_stop();
     check_counters("acks and NAKs");
+
+    step("acks and NAKs of flits built and not yet started, every lane stalled");
+    acks_of_unstarted(WIDTH_X4);
 
     step("timer rewinds at x4 and x1 with acks withheld");
     link_start(WIDTH_X4, 60);

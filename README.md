@@ -125,7 +125,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test and cases, `signoff run signoff/flm.toml --only lock,design,bench,coverage,mutants`, the lane depth count, the marker-clearing driver's test (`tests/route_clean/run.sh`, with a stand-in for OpenROAD), the four-state reset run, and `make ci-place`; its last line is `N passed, N failed` |
+| `bash .ci/run` | the test command: model self-test and cases, `signoff run signoff/flm.toml --only lock,design,bench,coverage,mutants`, the lane depth count, the marker-clearing driver's test (`tests/route_clean/run.sh`, with a stand-in for OpenROAD), the bench on broken copies of the RTL (`make bench-faults`), the four-state reset run, and `make ci-place`; its last line is `N passed, N failed` |
 | `make` | the whole flow to GDS: synthesis, scan flop swap, floorplan, power grid, placement with scan stitching, timing repair, clock tree with the scan chains reordered by clock leaf, global route, detailed route to the router's 17th pass with the nets at the markers left routed again (`make route`; a try that stops on a pin without access point, DRT-1231, starts again with that pin's net taken out too, five tries at most), repair on extracted parasitics by threshold-flavour swaps that keep every routed wire (`make eco`), final database and GDS; each stage is saved under `build/flow/` and redone only when its inputs' content changes |
 | `make signoff` | `make`, then the whole `signoff run` (its figures into `runs/signoff.csv`) beside every project check on the routed design, the hand-off views with their check, and the layout picture (hours; outside CI) |
 | `make ci-place` | the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the chain shift with its broken copy |
@@ -136,6 +136,7 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make sram-hold`, `make sram-hold-final` | hold at FF on every SRAM input |
 | `make chain-shift-final` | the shift through every chain on the routed netlist |
 | `make four-state` | the four-state reset run on the RTL and on two broken copies |
+| `make bench-faults` | the bench, built by Verilator, on the RTL and on each broken copy in `tests/cases/bench_*.patch`; each copy must fail the run that its patch names, and the RTL must pass it |
 | `make congestion` | a trial global route with an overflow map |
 | `make picture` | the layout picture above |
 | `make model` | the two Murphi models of the replay protocol (about 13 minutes) |
@@ -152,8 +153,8 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `rtl/` | the RTL, one module per file; `rtl/fakeregfile_128x64.sv` is the SRAM's behavioural model for simulation only |
 | `tb/flm_tb.sv` | the self-checking top-level bench, twelve runs |
 | `model/` | the Python reference model, the case generator, and the Murphi models |
-| `tests/cases/` | directed cases written by `model/gen_cases.py`, and the floorplan check's faults |
-| `tests/lane_depth/`, `tests/four_state/`, `tests/chain_shift/`, `tests/clock_targets/`, `tests/trunk_compare/` | the lane depth count, the four-state reset run, and the broken inputs of the chain shift, clock target and trunk comparison checks |
+| `tests/cases/` | directed cases written by `model/gen_cases.py`, the floorplan check's faults, and the broken copies of the RTL for the four-state run and the bench |
+| `tests/lane_depth/`, `tests/four_state/`, `tests/bench_faults/`, `tests/chain_shift/`, `tests/clock_targets/`, `tests/trunk_compare/` | the lane depth count, the four-state reset run, the bench on broken RTL (with a latch model of the kit's clock gate cell), and the broken inputs of the chain shift, clock target and trunk comparison checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow: setup, synthesis, scan flop swap and stitching, floorplan, power grid, placement, repair, clock tree with its trunk plan (`flow/clock_trunk.csv`), global and detailed route, final database, GDS |
 | `scripts/` | the floorplan and scan check, the chain shift, the clock targets, the final timing check, the trunk comparison, the hand-off views and their check, the SRAM hold report, the layout picture |
@@ -183,6 +184,14 @@ hang with the old hold), and the counter snapshot holds through a core reset (be
 `+test=reset_both`, and the assertion in `flm_counters`). The bench may not reach inside the design, so the
 snapshot assertion stands in the RTL; the bench's port-level check alone catches the old fault only from a reset
 12 cycles into a read, the assertion from about 7.
+
+Acks and NAKs of flits that are built and not yet started match no window flit (specification, section Replay
+controller, rule 6). Bench `+test=replay` holds every lane stalled at x4 until the read side stops, reads the
+count of started flits from TX_FLITS, and sends a NAK and an ack for each of the next two flits. ACKS and NAKS must
+not move, IGNORED must rise by 4, and both flits must follow the stall in order. A copy of `flm_replay_ctrl` that
+marks every slot but the one being first sent as sent, so that such flits join the window, passes the bench's
+other eleven runs and the steps of `+test=replay` before this one; this step fails it (ACKS +2, NAKS +2, IGNORED
++0), and `make bench-faults` keeps it as a broken copy.
 
 Open, each with its figure from run 15 and its cause (the pending list, `signoff/pending`, holds each with its
 reason):
@@ -255,4 +264,8 @@ reason):
   is built; the interface allows valid to fall between words, and the bench does not treat it as a failure.
 * The pipeline model keeps only whether the count of started flits is odd, so with its three slots the hang
   appears in a later replay pass, not the first; its liveness checks carry no time bound.
+* The bench's step for acks and NAKs of unstarted flits runs at x4 only. The ports cannot show that the packer
+  has begun both flits after the newest started one; when only one is begun, the second NAK and ack match nothing
+  in either design and test nothing. `make bench-faults` builds the bench with its own latch model of the clock
+  gate cell, not with the sign-off command's model.
 * The 2D fold of the shifter window (design review R9) is not built; the layout routes without it.
