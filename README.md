@@ -101,8 +101,8 @@ run 17 ran it, and 3d834c7 starts the clearing stage again on DRT-1231 and route
 | Scan chains | 16, chain 0 clk_cfg only | 59 + 15 chains of 929 or 930, all shift through on the routed netlist | `make chain-shift-final`, run 15 |
 | Detailed routing | no marker | 0 after 33 passes (3 h 43 min on ten threads; run 14: 20 passes, 3 h 00 min) | run 15 |
 | Routing, drc and lvs checks | pass | pass (drc deck on 63 of 312 windows) | sign-off, run 15 |
-| Mutants caught | 85% of 30, 70% of 20 more in control logic | 100% and 100% (30 of 30, 20 of 20) | `signoff run --only mutants`, a55e93b |
-| RTL lines and branches covered by the bench | 90% each | 100% and 99.26% (268 of 270) | `signoff run --only coverage`, a55e93b |
+| Mutants caught | 85% of 30, 70% of 20 more in control logic | 100% and 100% (30 of 30, 20 of 20) | `signoff run --only mutants`, 27202cf |
+| RTL lines and branches covered by the bench | 90% each | 100% and 99.26% (615 of 615 lines, 269 of 271 branches) | `signoff run --only coverage`, 27202cf |
 
 The NAK target holds "without contention", and it is judged on a NAK that finds the lanes at a flit boundary. A NAK that meets a flit already on the wire waits for it, up to one flit time, and that wait is the
 contention the target excludes. Both figures are printed; the plan, section Rates and latency, gives the
@@ -143,8 +143,9 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
-`bash .ci/run` took 1,922 s from a clean clone with an empty HOME (14 passed, 0 failed, commit 3d834c7,
-04:22:07 to 04:54:09 UTC, beside the placement and tree stages of run 18), most of it synthesis and placement.
+`bash .ci/run` took 2,848 s from a clean clone with an empty HOME (15 passed, 0 failed, commit 27202cf,
+19:23:24 to 20:10:52 UTC, with nothing else running). By its log files' times the flow through placement took
+about 31 minutes of it and `make bench-faults`, which builds the bench twice, about 9.
 
 ## Repository
 
