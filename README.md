@@ -187,8 +187,8 @@ snapshot assertion stands in the RTL; the bench's port-level check alone catches
 12 cycles into a read, the assertion from about 7.
 
 Acks and NAKs of flits that are built and not yet started match no window flit (specification, section Replay
-controller, rule 6). Bench `+test=replay` holds every lane stalled at x4 until the read side stops, reads the
-count of started flits from TX_FLITS, and sends a NAK and an ack for each of the next two flits. ACKS and NAKS must
+controller, rule 6). Bench `+test=replay` holds every lane stalled at x4 for 200 cycles, so that the read side
+stops, reads the count of started flits from TX_FLITS, and sends a NAK and an ack for each of the next two flits. ACKS and NAKS must
 not move, IGNORED must rise by 4, and both flits must follow the stall in order. A copy of `flm_replay_ctrl` that
 marks every slot but the one being first sent as sent, so that such flits join the window, passes the bench's
 other eleven runs and the steps of `+test=replay` before this one; this step fails it (ACKS +2, NAKS +2, IGNORED
@@ -268,5 +268,6 @@ reason):
 * The bench's step for acks and NAKs of unstarted flits runs at x4 only. The ports cannot show that the packer
   has begun both flits after the newest started one; when only one is begun, the second NAK and ack match nothing
   in either design and test nothing. `make bench-faults` builds the bench with its own latch model of the clock
-  gate cell, not with the sign-off command's model.
+  gate cell, not with the sign-off command's model, and builds the unbroken bench once more beside the sign-off
+  function step's build, only to show that its own build passes (about 9 minutes of CI for the two builds).
 * The 2D fold of the shifter window (design review R9) is not built; the layout routes without it.
