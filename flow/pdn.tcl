@@ -12,8 +12,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# the 7.6 um rows between an SRAM pair hold its column clock buffer, so M5 at 2.7 um gives them two straps a net
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# the 7.6 um rows between an SRAM pair hold its column clock buffer, so M5 at 2.7 um gives them two straps a net.
+# Each strap's via stack down to the M2 rails leaves an M3 patch 90 nm wide centred on the strap. M3 tracks lie
+# at 9 nm + k 36 nm from the die's edge, and the core starts 60 tracks in, so an offset of 9 + 288 nm and a
+# strap-to-strap step of 120 + 96 nm (six tracks) centre both nets' straps on M3 tracks: a patch then covers
+# three tracks and leaves the next ones at the 18 nm minimum spacing. Off the track grid (offset 300 nm,
+# spacing 72 nm) the VSS patches lay 15 nm and the VDD patches 3 nm from the next track's wire, under the
+# minimum, so each crossing took a fourth track, and the router left an M3 wire 15 nm from a VSS patch
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 2.7 -offset 0.297
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.224 -pitch 5.4 -offset 0.577
 
 # M6 reaches M8 only through M7. Each M7 strap lies under an M9 strap of its net, so M8 carries no current sideways.
