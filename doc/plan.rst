@@ -833,6 +833,12 @@ The grid is set as follows, in order of cost.
 * M5 at 2.7 um gives each channel row two or three straps of each net, which
   bounds the rail run of a column clock buffer to 2.7 um (6.5 mV at most, and
   1 to 2 mV where it stands between straps).
+* Each M5 strap's via stack down to the rails leaves an M3 patch 90 nm wide
+  centred on the strap. An offset of 0.297 um and a spacing of 0.096 um centre
+  both nets' straps on M3 tracks, so that each patch covers three tracks and
+  leaves the next ones at the layer's 18 nm minimum spacing; the floorplan
+  check (``make check-floorplan``, ``grid_tracks``) holds every supply shape on
+  M3 to that.
 * M6 is then narrowed from 0.288 to 0.16 um, the next width the kit allows,
   which gives back a third of its tracks for 2 to 3 mV of the margin.
 

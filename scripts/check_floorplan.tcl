@@ -244,6 +244,61 @@ result scan_swap [expr {[llength $plain] == 0 && $scan_count > 0}] "$scan_count 
 result scan_synchronisers [expr {[llength $sync_scan] == 0}] "[llength $sync_scan] synchroniser flops swapped to scan [lrange $sync_scan 0 4]"
 result scan_inputs [expr {[llength $floating] == 0}] "[llength $floating] scan enable or scan input pins left open [lrange $floating 0 4]"
 
+# supply shapes on M3 against the M3 tracks: each shape either covers a track's wire or keeps the layer's
+# minimum spacing from it, so that no track passes a via stack's patch at less than that spacing
+set m3 [$tech findLayer M3]
+set m3_grid [$block findTrackGrid $m3]
+if {$m3_grid eq "NULL" || [$m3_grid getNumGridPatternsX] != 1} {
+  result grid_tracks 0 "no single M3 track pattern in x to check the supply shapes against"
+} else {
+  lassign [$m3_grid getGridPatternX 0] track_origin track_count track_step
+  set half_width [expr {[$m3 getWidth] / 2}]
+  set spacing [$m3 getSpacing]
+  set m3_shapes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            continue
+          }
+          lassign [$box getViaXY] via_x via_y
+          foreach via_box [$via getBoxes] {
+            if {[$via_box getTechLayer] eq $m3} {
+              lappend m3_shapes [list $net_name [expr {$via_x + [$via_box xMin]}] [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMin]}]]
+            }
+          }
+        } elseif {[$box getTechLayer] eq $m3} {
+          lappend m3_shapes [list $net_name [$box xMin] [$box xMax] [$box yMin]]
+        }
+      }
+    }
+  }
+  set near {}
+  set worst_gap ""
+  foreach shape $m3_shapes {
+    lassign $shape net_name x0 x1 y0
+    # the first track whose wire lies wholly east of the shape, and the last one wholly west of it
+    set east [expr {int(ceil(double($x1 + $half_width - $track_origin) / $track_step))}]
+    set west [expr {int(floor(double($x0 - $half_width - $track_origin) / $track_step))}]
+    set gaps [list [expr {$track_origin + $east * $track_step - $half_width - $x1}] \
+      [expr {$x0 - ($track_origin + $west * $track_step + $half_width)}]]
+    foreach gap $gaps {
+      if {$gap < $spacing} {
+        lappend near [format "%s at (%.3f, %.3f) %d nm" $net_name [microns $x0] [microns $y0] [expr {round($gap * 1000.0 / $dbu)}]]
+      }
+      if {$worst_gap eq "" || $gap < $worst_gap} {
+        set worst_gap $gap
+      }
+    }
+  }
+  set enough [expr {[llength $m3_shapes] > 0 && [llength $near] == 0}]
+  result grid_tracks $enough [format "%d supply shapes on M3, %d sides nearer than %d nm to a track's wire, nearest %s nm [lrange $near 0 2]" \
+    [llength $m3_shapes] [llength $near] [expr {round($spacing * 1000.0 / $dbu)}] \
+    [expr {$worst_gap eq "" ? "none" : round($worst_gap * 1000.0 / $dbu)}]]
+}
+
 if {$failures > 0} {
   puts "floorplan check: $failures failed"
   exit 1

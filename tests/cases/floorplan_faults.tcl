@@ -96,6 +96,28 @@ set scan_open [broken_copy $placed scan_open {
 }]
 expect_failure scan_open scan_inputs $scan_open $floorplan
 
+set grid_patch [broken_copy $placed grid_patch {
+  # a copy of one via stack's M3 patch, 3 nm east of its place on the track grid
+  set m3 [$tech findLayer M3]
+  set patch ""
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m3} {
+        set patch $box
+        break
+      }
+    }
+    if {$patch ne ""} {
+      break
+    }
+  }
+  if {$patch eq ""} {
+    error "grid_patch: no M3 patch of VSS to copy"
+  }
+  odb::dbSBox_create $swire $m3 [expr {[$patch xMin] + 3}] [$patch yMin] [expr {[$patch xMax] + 3}] [$patch yMax] DRCFILL
+}]
+expect_failure grid_patch grid_tracks $grid_patch $floorplan
+
 set start_utilisation [broken_copy $floorplan start_utilisation {
   set count 0
   foreach inst [$block getInsts] {
