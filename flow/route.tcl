@@ -7,8 +7,12 @@ set start [clock seconds]
 # design, not in the threads
 set_thread_count 14
 
-# global route again with the global route stage's layer reserves
+# global route again with the global route stage's layer reserves, but with more kept free on M2: after the
+# router's first passes most markers lie on M2, where the cells' pins are reached (end-of-line keep-out and
+# shorts the most), and with 0.35 in place of 0.15 a trial on the same database left 12% fewer markers after
+# the first pass and 23% fewer after the second (M2's 35% fewer), with no overflow
 source flow/layer_reserves.tcl
+set_global_routing_layer_adjustment M2 0.35
 global_route -congestion_iterations 50 -congestion_report_file [report_file route_grt_congestion.rpt]
 
 # every row is filled ahead of routing, so that no filler lands against a routed wire
