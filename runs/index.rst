@@ -203,6 +203,16 @@ view are estimates. Area is the standard cell area after the last stage, SRAMs e
      - 4 router markers after 17 passes, as run 17; rerouting their nets cleared 3 in one round, the M3 spacing marker to VSS came back
      - 60,744 (the synthesis report; sign-off's count not run)
      - ``18_release.rst``
+   * - 19
+     - as run 15 (600ba42: run 18's flow with the M5 straps centred on the M3 track grid)
+     - detailed routing, stopped after the router's 2nd pass to free the machine for a trial of a larger M2 reserve in global route; no sign-off
+     - +20.6 (global route, its own estimate)
+     - 0.0 (global route)
+     - +4.05 (global route, func)
+     - 0
+     - 54,925 and 17,694 router markers after the 1st and 2nd passes (39 and 56 min; run 18: 56,980 and 18,641)
+     - 60,744 (the synthesis report; sign-off's count not run)
+     - ``19_release.rst``
 
 Before run 11, two clean starts of its flow were stopped at global route, one
 with a 20 ps hold margin at global route and one with 20 ps at the tree stage;

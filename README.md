@@ -31,35 +31,33 @@ ahead of the clk_core tree, and the replay controller's configuration flops, the
 east edge. Release 1.1 (run 11,
 commit 0af3834) remains the last release; no release is made from run 15. Figures below come from run 15 (commit
 a55e93b) where the row says so and from earlier runs where named; later commits change documents, the pending
-list and run records only.
+list, run records and the flow of runs 16 to 19, none of which reached sign-off.
 
-Run 16 (record `runs/16_release.rst`), a clean `make signoff` of 039e8b5 with the flow of 12cc8cd, lays out the
-same RTL with the flow mended where run 15's sign-off found misses that the flow had passed: the port budgets'
-reference register is chosen with parasitics in place at every stage, the clk_cfg root delay in `shift` follows the
-hold slack of the paths out of the clk_cfg tree, the regions are padded toward the trunk plan, slew is repaired
-again after the timing repairs at global route, and `make timing-final` reads the routed design as sign-off does
-(on run 15's routed database it fails on the same setup and hold misses as sign-off). Run 16 reached detailed
-routing with no overflow, every region within 25 ps of the plan at the tree stage and no slew pin over at global
-route, and its router kept one marker from its 20th pass to its 42nd, when the session ended. Run 17 (record
-`runs/17_release.rst`), a clean run of the same flow with the route stage in two (cce9e3b: the router stops after
-its 17th pass, and a stage of its own reroutes the nets at the markers left), repeated run 16's figures up to
-detailed routing; its router left four markers in one spot after its 17th pass (4 h 02 min on ten threads; the
-first four passes 2 h 11 min, the 10th to 16th 8 to 16 min each, from the 11th with cpu time about equal to
-elapsed time), and the new stage's reroute of the seven nets that the markers name stopped on DRT-1231 (a pin
-without access point) at two SE pins of untouched nets elsewhere on the die, so the run ended without a routed
-database. Neither run has a routed database through sign-off, so the targets table and the pending list keep run 15's figures, and the open items below name run 16's only as
-estimates before detailed routing. Run 16's record gives the tree stage, global route and a probe of the
-database that detailed routing starts from (setup at SS -0.56 ps, the input port paths of run 15's miss +68.8 ps,
-the `cfg_ack` output hold in `shift` +63.0 ps at FF, hold in `shift` at FF -17.9 ps, all on global-route parasitics).
-
-Run 18 (record `runs/18_release.rst`), a clean run of 3d834c7 (the clearing stage started again, from the
-database that the router left, when the router stops on a pin without access point, with that pin's net taken out
-too; detailed routing on fourteen threads), repeated run 17 up to the router's 17th pass, marker for marker, in
-3 h 14 min in place of 4 h 02 min. Its clearing stage's first try stopped on DRT-1231 at run 17's two SE pins; the
-second took out nine nets, got past that point, and cleared three of the four markers in one round (57 min of
-router); the fourth, an M3 spacing marker between `net9575` (a shifter net to 19 A1 pins of OA22 cells) and VSS, came back in the same
-place, and the second round (63 nets) was routing when the session was landed, which ended it. Run 18 thus has no routed database
-through sign-off either; its `8_route_drt` is kept in the build folder of the machine that ran it.
+Runs 16 to 19 lay out the same RTL with the flow mended where run 15's sign-off found misses that the flow had
+passed: the port budgets' reference register is chosen with parasitics in place at every stage, the clk_cfg root
+delay in `shift` follows the hold slack of the paths out of the clk_cfg tree, the regions are padded toward the
+trunk plan, slew is repaired again after the timing repairs at global route, and `make timing-final` reads the
+routed design as sign-off does (on run 15's routed database it fails on the same setup and hold misses as
+sign-off). None of them has reached a routed database, so none has been through sign-off. Run 16's router kept
+one M2 short from its 20th pass to its 42nd (record `runs/16_release.rst`, with a probe of the database before
+detailed routing: the input port paths of run 15's setup miss +68.8 ps at SS and the `cfg_ack` output hold in
+`shift` +63.0 ps at FF, hold in `shift` at FF -17.9 ps, all on global-route parasitics). Runs 17 and 18 (records
+`runs/17_release.rst`, `runs/18_release.rst`) stop the router after its 17th pass and reroute the nets at the
+markers left, starting again with more nets taken out when the router stops on DRT-1231; both left four markers
+after 17 passes, and run 18's clearing stage cleared three of them while an M3 spacing marker between `net9575`
+and VSS came back in the same place. Its cause, read from the grid database: the M5 straps stood 3 nm (VSS) and
+15 nm (VDD) east of the M3 track grid, so the 90 nm M3 patch of each strap's via stack down to the rails left the
+next track's wire 3 nm (VSS) or 15 nm (VDD) short of the 18 nm spacing, and where the router found no other way
+across a rail it left a wire on that track. 600ba42 centres both nets' straps on M3 tracks (offset 0.297 um,
+spacing 0.096 um, pitch unchanged), and the floorplan check's item `grid_tracks` (ba743ff) fails on any supply
+shape on M3 nearer than the spacing to a track's wire (on the old grid 92,162 of 92,241 shapes; now none). Run 19
+(record `runs/19_release.rst`) lays out with that grid: global route with no overflow, setup +20.61 ps and hold
++4.05 ps on its parasitics, every region within 25 ps of the plan at the tree stage; its router's first two
+passes left 54,925 and 17,694 markers (run 18: 56,980 and 18,641) but took 39 and 56 minutes on this machine
+(run 18: 25 and 30), so its 17 passes would have needed about five hours, and it was stopped after the second
+pass for a trial of a larger M2 reserve in the route stage's global route, which c9af47f adopts (record and
+open list below). Whether the via-stack marker is gone can be seen only at the end
+of a route. The targets table and the pending list therefore keep run 15's figures.
 
 Run 14 (record `runs/14_release.rst`) was the release run before; runs 12 and 13 did not reach a routed database
 (records `runs/12_interrupted.rst`, `runs/13_padding.rst`). The flow commits since release 1.1: b8f5174 holds the
@@ -68,8 +66,9 @@ analysis at global route, cecb564 adds hold and slew swaps to the repair stage o
 keeps the tree's delay padding from raising the insertion, 693dfd3 ends global route with threshold swaps for
 setup, 64aae95, 9861d98 and 187386b fix and tidy the repair stage, e031882 makes the route stage fail on
 router markers (run 15 needed 33 passes; after the 24th, where the stage used to stop the router, six were
-left), 349606c, bb20982 and 12cc8cd make the mends of run 16 named above, cce9e3b splits the route stage as
-run 17 ran it, and 3d834c7 starts the clearing stage again on DRT-1231 and routes on fourteen threads.
+left), 349606c, bb20982 and 12cc8cd make the budget, root delay, padding and slew mends named above, cce9e3b splits the route stage as
+run 17 ran it, 3d834c7 starts the clearing stage again on DRT-1231 and routes on fourteen threads, and
+600ba42 centres the M5 straps on the M3 track grid.
 
 ## Targets
 
@@ -163,7 +162,7 @@ about 31 minutes of it and `make bench-faults`, which builds the bench twice, ab
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
 | `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), the timing probe of run 16's database before detailed routing with its excerpts (`runs/16_grt_probe/`, outside `make` and CI, run with the flow of 039e8b5), run 17's router report after its 17th pass (`runs/17_route_drc.rpt`; run 18's was the same), the grep excerpt of run 18's marker-clearing logs (`runs/18_clean_excerpt.txt`), the marker-clearing trial on run 17's
 routed database (`runs/17_clean_trial/`: a patch to `flow/route_clean.tcl` at cce9e3b and the trial's log excerpt,
-outside `make` and CI), and the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran) |
+outside `make` and CI), the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran), and the M2 reserve trial on run 19's database (`runs/19_reserve_trial/`, outside `make` and CI, kept as it ran with the flow of ba743ff) |
 
 ## Closed and open
 
@@ -233,27 +232,20 @@ reason):
   insertion there is 367.6 ps at SS, the bank's pad 13.4 ps over run 15's tree stage).
 * Setup before the repair stage: -92.5 ps at SS on run 15's routed design against +20.2 ps at global route with a
   20 ps margin there (run 14: -131.1 against +20.4); 66 threshold swaps met it in the flow's own report.
-* Detailed routing is the longest stage and now keeps a whole run from fitting a working session. It took 33 passes
-  and 3 h 43 min in run 15 (run 14: 20, 3 h 00 min); run 16's router kept one M2 short from its 20th pass to its
-  42nd; run 17's first four passes took 2 h 11 min and its 10th to 16th 8 to 16 min each, from the 11th with cpu
-  time about equal to elapsed time, so a few windows bound them (markers after the 13th pass: 66, against run 16's 27; after the
-  17th: 4). A clean run from synthesis to the end of the router's 17th pass took 5 h 07 min on this machine. The
-  route stage now stops the router after its 17th pass and reroutes the nets at the markers left (cce9e3b); on
-  run 17 that reroute stopped on DRT-1231 at `u_ingress0.head_data[143]/SE` and `u_shifter.window_q[518]/SE`,
-  on scan enable branches that it had not touched (run 15's insertion trial stopped on the second pin too), so
-  the stage must also reroute the nets of such pins. A trial that took those two nets out as well
-  (`runs/17_clean_trial/`, a patch to the stage's script at cce9e3b, outside `make` and CI) passed that point of the router's
-  first pass and was half through it, with 234 markers so far, when the session ended; it is not known whether it
-  would have cleared them. Run 18 (3d834c7) starts the stage again on DRT-1231 with the named pins' nets taken out
-  too, and routes on fourteen threads: its 17 passes took 3 h 14 min, with the same markers as run 17 after each
-  (the 10th to 17th pass nearly as long as run 17's), and the clearing stage's second try took out nine nets' wires;
-  its router then left 607, 411 and 418 markers after its first three passes (16, 16 and 4 min; the first two
-  visit every window), 5 after the fourth and 1 from the ninth to the round's end (57 min in all): the M3 spacing marker
-  between `net9575` and VSS, in the same place as before. The second round (63 nets) was cut off by the end of
-  the session. The VSS shape is the M3 patch (DRCFILL) of the grid's via stack from the rails to the M5
-  stripe at x 188.7 um; why the router keeps that net's M3 wire against it, there only, is the next thing to
-  read. From synthesis to the end of the router's 17th pass run 18 took 4 h 31 min;
-  a whole run with the clearing stage and sign-off does not yet fit a six-hour working session.
+* Detailed routing is the longest stage and keeps a whole run from fitting a working session. It took 33 passes
+  and 3 h 43 min in run 15 on ten threads (run 14: 20 passes, 3 h 00 min); run 18's 17 passes took 3 h 14 min on
+  fourteen threads, and on the machine of run 19 its first two passes took 1.6 and 1.9 times as long as run 18's
+  (39 and 56 min), so 17 passes would take about five hours there. The later passes are bound by a few windows
+  (cpu time about equal to elapsed time from run 17's 11th pass on). The route stage stops the router after its
+  17th pass, and the clearing stage (`make route`) reroutes the nets at the markers left and starts again when
+  the router stops on DRT-1231 (runs 17 and 18: at SE pins of untouched nets); each of its rounds restarts the
+  router's opening passes, which visit every window (run 18: 57 min for one round), and it keeps nothing
+  between tries. After the first pass most markers lie on M2 (29,657 of 54,925 in run 19, end-of-line keep-out
+  and shorts the most), where the global route's reserve was 0.15. With 0.35 on M2 in the route stage's global
+  route, a trial on run 19's database left 12% and 23% fewer markers after the first two passes (48,347 and
+  13,639), in about the same time (89.9 min against 94.7), and c9af47f makes that the route stage's setting
+  (`runs/19_reserve_trial/`, outside `make` and CI, kept as it ran at ba743ff); the later passes and the time
+  of a whole route with it were not seen.
 * `flow/eco.tcl` and `flow/final.tcl` each extract the routed design, and the second extraction repeats the
   first on the same wires, since the swaps between them keep every wire; it is left for the next change to
   those stages.
