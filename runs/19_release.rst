@@ -92,7 +92,7 @@ ran (run 18's in brackets):
 After the first pass, M2 held 29,657 of the 54,925 markers (eolKeepOut 13,830,
 shorts 6,779, recheck 4,288, end-of-line 3,368, spacing 1,392), M4 11,813 and
 M3 8,689; after the second, M2 8,233, M4 5,368 and M3 2,541 of 17,694 (the
-router's per-layer tables in its log). Both passes ran at about 13 times their
+router's per-layer tables, ``runs/19_router_excerpt.txt``). Both passes ran at about 13 times their
 elapsed time in cpu time, as run 18's did, and took 1.6 and 1.9 times as long:
 this machine is not run 18's, and with these times the router's 17
 passes would end about five hours after they began, later than a working
@@ -112,7 +112,8 @@ with M2's reserve at 0.35 and all else unchanged (one thread, beside run 19's
 router, 1,934 s), then the stage's fill and the router's first two passes on
 fourteen threads from 00:30 UTC, alone on the machine. Global route ended
 without the error that it raises on overflow and wrote no congestion report.
-The router (run 19's figures in brackets):
+The router (run 19's figures in brackets; its tables are in
+``runs/19_router_excerpt.txt``):
 
 .. list-table::
    :header-rows: 1

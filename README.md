@@ -162,7 +162,7 @@ about 31 minutes of it and `make bench-faults`, which builds the bench twice, ab
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
 | `runs/` | the run table (`runs/index.rst`), run records, the layout pictures, the final timing check's reports on run 15's routed database (`runs/15_timing_check/`), the timing probe of run 16's database before detailed routing with its excerpts (`runs/16_grt_probe/`, outside `make` and CI, run with the flow of 039e8b5), run 17's router report after its 17th pass (`runs/17_route_drc.rpt`; run 18's was the same), the grep excerpt of run 18's marker-clearing logs (`runs/18_clean_excerpt.txt`), the marker-clearing trial on run 17's
 routed database (`runs/17_clean_trial/`: a patch to `flow/route_clean.tcl` at cce9e3b and the trial's log excerpt,
-outside `make` and CI), the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran), and the M2 reserve trial on run 19's database (`runs/19_reserve_trial/`, outside `make` and CI, kept as it ran with the flow of ba743ff) |
+outside `make` and CI), the scripts of run 15's insertion trial (`runs/15_insertion_trial/`, outside `make` and CI; they ran with the flow of commit a55e93b on a copy of run 15's routed database and are kept as they ran), the M2 reserve trial on run 19's database (`runs/19_reserve_trial/`, outside `make` and CI, kept as it ran with the flow of ba743ff), and the router's pass tables of run 19 and that trial (`runs/19_router_excerpt.txt`) |
 
 ## Closed and open
 
