@@ -142,9 +142,10 @@ Icarus Verilog, and the Debian package `rumur` for `make model`.
 | `make lane-depth` | the distributor and lane cycle count at buffer depths 1 to 3 |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
-`bash .ci/run` took 2,848 s from a clean clone with an empty HOME (15 passed, 0 failed, commit 27202cf,
-19:23:24 to 20:10:52 UTC, with nothing else running). By its log files' times the flow through placement took
-about 31 minutes of it and `make bench-faults`, which builds the bench twice, about 9.
+`bash .ci/run` took 2,745 s from a clean clone with an empty HOME (15 passed, 0 failed, commit c9af47f,
+02:08:52 to 02:54:37 UTC, with nothing else running; at ba743ff, beside run 19's placement, tree and global route,
+2,931 s). At 27202cf, by its log files' times, the flow through placement took about 31 minutes of it and
+`make bench-faults`, which builds the bench twice, about 9.
 
 ## Repository
 
