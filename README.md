@@ -53,10 +53,9 @@ spacing 0.096 um, pitch unchanged), and the floorplan check's item `grid_tracks`
 shape on M3 nearer than the spacing to a track's wire (on the old grid 92,162 of 92,241 shapes; now none). Run 19
 (record `runs/19_release.rst`) lays out with that grid: global route with no overflow, setup +20.61 ps and hold
 +4.05 ps on its parasitics, every region within 25 ps of the plan at the tree stage; its router's first two
-passes left 54,925 and 17,694 markers (run 18: 56,980 and 18,641) but took 39 and 56 minutes on this machine
-(run 18: 25 and 30), so its 17 passes would have needed about five hours, and it was stopped after the second
-pass for a trial of a larger M2 reserve in the route stage's global route, which c9af47f adopts (record and
-open list below). Whether the via-stack marker is gone can be seen only at the end
+passes left 54,925 and 17,694 markers (run 18: 56,980 and 18,641), and it was stopped after the second pass,
+since this machine's router would need about five hours for 17 passes, for a trial of a larger M2 reserve in
+the route stage's global route, which c9af47f adopts (times and trial figures in the open list below). Whether the via-stack marker is gone can be seen only at the end
 of a route. The targets table and the pending list therefore keep run 15's figures.
 
 Run 14 (record `runs/14_release.rst`) was the release run before; runs 12 and 13 did not reach a routed database
